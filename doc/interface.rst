@@ -1,0 +1,524 @@
+..
+   ============================================================
+   interface.rst
+   Ports, formats and registers of both levels
+   ============================================================
+
+=======================================
+Merge Engine Cluster: Interface
+=======================================
+
+1 Conventions
+=============
+
+Every port of both levels is synchronous to the rising edge of ``clk``,
+except the AXI4-Lite ports of ``merge_top``, which are synchronous to the
+rising edge of ``clk_reg_out``. Every valid/ready port follows the usual
+rule: a transfer happens in a cycle in which both valid and ready are high,
+a sender never withdraws valid or changes its payload before the transfer,
+and ready may depend on valid. All resets are synchronous and active low.
+
+Addresses on the read and write ports are in 64-byte units (34 bits, a
+1 TB space). A 64-byte unit is carried as two 256-bit beats. Beat 0 holds
+bytes 0 to 31 and beat 1 bytes 32 to 63. Within a beat, the 64-bit word at
+byte offset 8k lies on bits 64k+63 to 64k. Words are little-endian.
+
+``FAN_IN`` is the merge fan-in, 8 in this build. ``JOB_DEPTH`` is
+``32 / FAN_IN`` rounded down, 4 in this build, and is the number of jobs
+that an engine holds at one time.
+
+2 Data formats
+==============
+
+2.1 Block
+---------
+
+A run is a sequence of blocks of up to 128 keys. Keys are unsigned 64-bit
+values and never decrease within a run. Each block starts on a 64-bit word
+and holds three header words followed by the packed deltas.
+
+The header words are listed in the table below.
+
+==== ========= ==============================================================
+Word Bits      Content
+==== ========= ==============================================================
+0    63:0      first key of the block
+1    63:0      minimum delta ``m`` of the block (0 for a block of one key)
+2    7:0       width ``w0`` of miniblock 0, 0 to 64
+2    15:8      width ``w1`` of miniblock 1
+2    23:16     width ``w2`` of miniblock 2
+2    31:24     width ``w3`` of miniblock 3
+2    38:32     key count of the block less one, 0 to 127
+2    39        last block of the run
+2    63:40     zero
+==== ========= ==============================================================
+
+For key ``i`` of the block (1 to count-1) the stored field is
+``key[i] - key[i-1] - m`` in the width of miniblock ``i / 32`` (integer
+division), so miniblock 0 holds keys 1 to 31 and miniblock ``j`` holds keys
+``32j`` to ``32j+31``. Fields follow each other LSB first from bit 0 of
+word 3, and a field may cross a word boundary. Only the count-1 fields of
+the block are stored. A width of 0 stores nothing, and every delta of that
+miniblock equals ``m``. The widths of miniblocks that hold no key are 0.
+All arithmetic is modulo 2^64.
+
+The block ends at the end of its last field, rounded up to a whole word,
+and the next block of the run starts on the following word. A block of
+``n`` keys at uniform width ``w`` therefore takes ``3 + ceil((n-1)w/64)``
+words.
+
+A width above 64 is a format error. The decoder then takes the width as 64
+and the keys of the run are undefined, but the engine still ends the run at
+its last block.
+
+The encoder sets ``m`` to the smallest delta of the block and each width to
+the bit length of the largest stored field of its miniblock, 0 when every
+field of the miniblock is 0. Its output is therefore fully determined by the
+keys.
+
+The run ends with the block whose last flag is set. The encoder writes
+zeros after it up to the next 64-byte boundary, and a run always starts on a
+64-byte boundary.
+
+2.2 Run descriptor
+------------------
+
+A run descriptor is 46 bits and names one whole run.
+
+====== ===================================================================
+Bits   Content
+====== ===================================================================
+33:0   start of the run, in 64-byte units
+34     empty run: the lane delivers no key and reads no memory
+38:35  lane, 0 to ``FAN_IN``-1
+45:39  job tag, chosen by software and returned with the job's result
+====== ===================================================================
+
+The output descriptor of a job has the same layout. Bits 33:0 hold the
+start of the output run, bits 34 to 38 are zero, and bits 45:39 hold the
+job tag.
+
+2.3 Job
+-------
+
+A job is one run descriptor for each lane 0 to ``FAN_IN``-1, in any order,
+followed by one output descriptor. An unused lane gets an empty descriptor.
+The engine merges the job's input runs into one output run, in which a key
+from a lower lane comes before an equal key from a higher lane.
+
+The merge is defined as a tree of two-way merges. The lanes of a node are
+split into a lower half of ``n / 2`` lanes (integer division) and an upper
+half of the rest, down to single lanes. A two-way merge compares the heads
+of its two input streams and takes the smaller, the lower input on a tie,
+and once one input has ended it passes the other on. The engine does not
+check that keys never decrease. Where they do, the output is still defined
+by this rule, and every sum and difference is taken modulo 2^64. The output
+run is written from its start address with blocks of 128 keys, the last one
+possibly shorter, and is padded with zeros to 64 bytes. A job whose input
+runs are all empty writes nothing and reports a length and key count of 0.
+
+The result of a job is its tag, the output length in 64-byte units (34
+bits) and its key count (40 bits). It is reported only after every write of
+the job has been acknowledged.
+
+An engine runs its jobs in the order in which it received them. Its memory
+reads for a job may begin while the previous job is still being merged, but
+no key of a job is merged before every key of the previous job.
+
+An engine may read up to 1 KB past the padded end of each input run.
+Software must place every run so that these reads are harmless.
+
+3 Partition ``merge_engine``
+============================
+
+3.1 Ports
+---------
+
+Every input of the partition is registered at the pin, and every output
+comes from a register. The table below lists the ports.
+
+================= ===== ===== ===========================================
+Port              Dir   Width Function
+================= ===== ===== ===========================================
+``clk``           in    1     core clock, 1.4 GHz
+``rst_n``         in    1     core reset
+``desc_valid``    in    1     descriptor beat valid
+``desc_ready``    out   1     descriptor beat taken
+``desc_last``     in    1     beat is the job's output descriptor
+``desc_data``     in    46    run or output descriptor (section 2.2)
+``rd_req_valid``  out   1     read request valid
+``rd_req_ready``  in    1     read request taken
+``rd_req_addr``   out   34    64-byte unit to read
+``rd_req_tag``    out   8     bits 7:4 lane, bits 3:0 buffer slot
+``rd_rsp_valid``  in    1     read beat valid
+``rd_rsp_ready``  out   1     read beat taken
+``rd_rsp_data``   in    256   read beat
+``rd_rsp_tag``    in    8     tag of the request that the beat answers
+``rd_rsp_beat``   in    1     0 for bytes 0 to 31, 1 for bytes 32 to 63
+``wr_req_valid``  out   1     write beat valid
+``wr_req_ready``  in    1     write beat taken
+``wr_req_addr``   out   34    64-byte unit to write, equal on both beats
+``wr_req_last``   out   1     0 on beat 0, 1 on beat 1
+``wr_req_data``   out   256   write beat
+``wr_rsp_valid``  in    1     one 64-byte write acknowledged
+``wr_rsp_ready``  out   1     acknowledgement taken
+``ctl_done_valid`` out  1     job result valid
+``ctl_done_ready`` in   1     job result taken
+``ctl_done_tag``  out   7     job tag
+``ctl_done_len``  out   34    output length in 64-byte units
+``ctl_done_keys`` out   40    output key count
+``ctl_busy``      out   1     a job is held, partly received or running
+``bist_start``    in    1     one-cycle pulse: start the SRAM self-test
+``bist_busy``     out   1     self-test running
+``bist_done``     out   1     one-cycle pulse: self-test finished
+``bist_pass``     out   1     last self-test passed, held until the next start
+``bist_fail_macro`` out 4     first failing macro, 15 when none
+``scan_en``       in    1     scan shift enable
+``scan_in``       in    8     scan chain inputs
+``scan_out``      out   8     scan chain outputs
+================= ===== ===== ===========================================
+
+3.2 Descriptor port
+-------------------
+
+Each lane has a queue of ``JOB_DEPTH`` run descriptors, and the engine has
+a queue of ``JOB_DEPTH`` output descriptors. A run descriptor is taken when
+the queue of the lane that it names has room, and an output descriptor when
+the output queue has room. ``desc_ready`` is low in every other cycle. A
+lane's entry is freed when the lane starts that run, and an output entry
+when the job's result is reported. The output descriptor closes the job.
+The engine can therefore hold ``JOB_DEPTH`` jobs, and the dispatcher never
+sends more.
+
+3.3 Read port
+-------------
+
+The engine reads each input run in 64-byte requests. A lane's 1 KB buffer
+holds 16 slots of 64 bytes, and the tag names the lane and the slot that the
+request fills. A lane issues requests for consecutive units of its run, one
+for each free slot. Requests of different lanes are interleaved in
+round-robin order.
+
+The two beats of one request, and the beats of different requests, may
+arrive in any order and interleaved in any way. The engine places each beat
+by its tag and beat bit. A beat whose tag names no outstanding request is a
+protocol error and its effect is undefined.
+
+The engine keeps at most 32 beats (16 requests) in flight, counted from the
+request until the beat has been written into the lane buffer. It stages up
+to 32 beats, so ``rd_rsp_ready`` is high in every cycle outside reset, and a
+channel is never held by the engine.
+
+After a run's last block, the lane waits until every request of that run has
+been answered before it starts the lane's next run. Responses to the
+over-read beyond the run's end are discarded.
+
+The rate target assumes a read latency of at most 140 cycles at the
+partition's ports, counted from the cycle in which ``rd_req_valid`` and
+``rd_req_ready`` are both high to the cycle in which the last beat of that
+request is taken. At 48 bits a key, or less, the engine then merges one key
+per cycle.
+
+3.4 Write port
+--------------
+
+The output run is written as 64-byte units in address order, two beats a
+unit with ``wr_req_last`` on the second. The engine never interleaves the
+beats of two units. It counts one acknowledgement for each unit written, in
+any order, and ``wr_rsp_ready`` is high in every cycle outside reset.
+
+3.5 Results and status
+----------------------
+
+When a job has written its last unit and received all its acknowledgements,
+the engine presents its result on ``ctl_done_*`` until ``ctl_done_ready``.
+The engine goes on with its next job while a result waits, and holds no
+more than one result. ``ctl_busy`` is high from the first descriptor beat of
+a job until the last job held has reported its result.
+
+3.6 Self-test
+-------------
+
+A ``bist_start`` pulse while ``ctl_busy`` is low starts a march C- over all
+``4 + FAN_IN`` SRAMs. A pulse while ``ctl_busy`` or ``bist_busy`` is high is
+ignored. The march is
+
+  up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+over every word of every macro, with all data bits at the value shown. Each
+macro is compared on every read. ``bist_done`` pulses at the end, with
+``bist_pass`` and ``bist_fail_macro`` valid from that cycle until the next
+start. While the test runs, ``desc_ready`` is low and the memories' contents
+are lost. The macros are numbered as the table below lists.
+
+============================ ============================================
+Index                        Macro
+============================ ============================================
+0                            descriptor queue, 32x46
+1 to ``FAN_IN``              buffer of lane 0 to ``FAN_IN``-1, 128x64
+``FAN_IN``+1, ``FAN_IN``+2   block stores 0 and 1, 128x64 single-port
+``FAN_IN``+3                 write buffer, 64x64
+============================ ============================================
+
+3.7 Reset
+---------
+
+``rst_n`` must be held low for at least 16 cycles of ``clk``. While it is
+low, every valid and ready output is low, no transfer is taken on any port,
+and every queue, counter and state machine returns to idle. Jobs, staged
+beats and results held at the time are lost, and the memories' contents
+are undefined. The first transfer can be taken in the first cycle after
+``rst_n`` is sampled high. Outstanding reads and writes of the memory system
+must be reset with the engine, as the channel controllers are at the top.
+
+4 Top ``merge_top``
+===================
+
+4.1 Ports
+---------
+
+The channel ports of both channels, ``ch0_`` and ``ch1_``, are alike. The
+table below lists the ports, with ``chN_`` for either channel.
+
+======================== ===== ===== ========================================
+Port                     Dir   Width Function
+======================== ===== ===== ========================================
+``clk``                  in    1     core clock, 1.4 GHz
+``rst_n``                in    1     core reset
+``clk_reg_out``          out   1     register clock, forwarded
+``axi_aresetn``          in    1     register block reset, on ``clk_reg_out``
+``axi_awvalid``          in    1     write address valid
+``axi_awready``          out   1     write address taken
+``axi_awaddr``           in    12    write byte address
+``axi_wvalid``           in    1     write data valid
+``axi_wready``           out   1     write data taken
+``axi_wdata``            in    32    write data
+``axi_wstrb``            in    4     write byte strobes
+``axi_bvalid``           out   1     write response valid
+``axi_bready``           in    1     write response taken
+``axi_bresp``            out   2     always OKAY
+``axi_arvalid``          in    1     read address valid
+``axi_arready``          out   1     read address taken
+``axi_araddr``           in    12    read byte address
+``axi_rvalid``           out   1     read data valid
+``axi_rready``           in    1     read data taken
+``axi_rdata``            out   32    read data
+``axi_rresp``            out   2     always OKAY
+``axi_irq``              out   1     interrupt, active high, level
+``chN_rd_req_valid``     out   1     read request valid
+``chN_rd_req_ready``     in    1     read request taken
+``chN_rd_req_addr``      out   34    64-byte unit to read
+``chN_rd_req_tag``       out   11    bits 10:8 engine, bits 7:0 engine tag
+``chN_rd_rsp_valid``     in    1     read beat valid
+``chN_rd_rsp_ready``     out   1     read beat taken
+``chN_rd_rsp_data``      in    256   read beat
+``chN_rd_rsp_tag``       in    11    tag of the request
+``chN_rd_rsp_beat``      in    1     beat of the unit
+``chN_wr_req_valid``     out   1     write beat valid
+``chN_wr_req_ready``     in    1     write beat taken
+``chN_wr_req_addr``      out   34    64-byte unit to write
+``chN_wr_req_last``      out   1     second beat of the unit
+``chN_wr_req_data``      out   256   write beat
+``chN_wr_req_tag``       out   3     engine
+``chN_wr_rsp_valid``     in    1     one unit acknowledged
+``chN_wr_rsp_ready``     out   1     acknowledgement taken
+``chN_wr_rsp_tag``       in    3     engine of the acknowledged unit
+``scan_en``              in    1     scan shift enable
+``scan_in``              in    8     scan chain inputs
+``scan_out``             out   8     scan chain outputs
+======================== ===== ===== ========================================
+
+Every channel-port input is registered at the pin and every output comes
+from a register. ``chN_rd_rsp_ready`` and ``chN_wr_rsp_ready`` come from
+registers too.
+
+4.2 Channels
+------------
+
+Memory is interleaved between the channels on 256 bytes: a 64-byte unit
+with address bit 2 clear belongs to channel 0, with bit 2 set to channel 1.
+The address on a channel port is the full unit address.
+
+A channel controller may answer read requests in any order and may
+interleave the beats of different requests. It returns the tag that it was
+given. Write units must be acknowledged once each, with the engine number
+that came with them, in any order.
+
+The channel controllers are reset with ``rst_n``. When ``rst_n`` is
+released, no read response or write acknowledgement may be outstanding.
+
+4.3 Crossbar
+------------
+
+Each channel takes requests from the six engines in round-robin order, one
+request per turn. The two beats of a write unit go to the channel back to
+back, with no beat of another engine between them.
+
+Both channels can answer one engine in the same cycle. The engine's port
+takes one beat a cycle, and the crossbar takes them in turn, alternating
+between the channels while both have beats for that engine. A channel's
+response is held back only while the queue of the engine that it addresses
+is full, and each such queue drains at one beat a cycle at least every
+second cycle, so no engine holds a channel for longer than its own beats
+in flight allow (32 beats). The same rules apply to write
+acknowledgements.
+
+A read request and its answer never pass between engines. The crossbar adds
+at most 8 cycles to a read's latency in each direction when no port is
+stalled.
+
+4.4 Register map
+----------------
+
+All registers are 32 bits wide and word aligned. Reads of an address that
+the map does not list return 0, and writes to it are ignored. Every response
+is OKAY. Byte strobes are ignored, and every write writes the whole word.
+The table below gives the map. In the access column, RO is read-only, RW
+read and write, WO write-only (reads return 0) and W1C write one to clear.
+
+================== ====== ===== ==============================================
+Name               Offset Acc   Content
+================== ====== ===== ==============================================
+``ID``             0x000  RO    0x4D524745
+``CONFIG``         0x004  RO    [3:0] ``FAN_IN``, [7:4] engines (6),
+                                [11:8] ``JOB_DEPTH``
+``STATUS``         0x008  RO    [0] a job is pending in the dispatcher,
+                                [7:4] engine that took the last job,
+                                [13:8] engine busy (``ctl_busy``),
+                                [21:16] engine self-test running
+``IRQ_STATUS``     0x00C  RO/W1C [5:0] result available, per engine (RO),
+                                [13:8] self-test finished, per engine (W1C),
+                                [16] job submission refused (W1C),
+                                [17] self-test start refused (W1C)
+``IRQ_ENABLE``     0x010  RW    same bits as ``IRQ_STATUS``
+``JOB_LANE_LO(i)`` 0x020+8i RW  lane ``i`` descriptor bits [31:0]
+``JOB_LANE_HI(i)`` 0x024+8i RW  [1:0] start bits 33:32, [2] empty
+``JOB_OUT_LO``     0x0A0  RW    output start bits [31:0]
+``JOB_OUT_HI``     0x0A4  RW    [1:0] output start bits 33:32
+``JOB_TAG``        0x0A8  RW    [6:0] job tag
+``JOB_SUBMIT``     0x0AC  WO    [3:0] engine 0 to 5, or 15 for any engine
+``RES_STATUS(e)``  0x100+32e RO [2:0] results held, [6:4] jobs outstanding
+``RES_TAG(e)``     0x104+32e RO [6:0] tag of the oldest result
+``RES_LEN_LO(e)``  0x108+32e RO length bits [31:0]
+``RES_LEN_HI(e)``  0x10C+32e RO [1:0] length bits 33:32
+``RES_KEYS_LO(e)`` 0x110+32e RO key count bits [31:0]
+``RES_KEYS_HI(e)`` 0x114+32e RO [7:0] key count bits 39:32
+``RES_POP(e)``     0x118+32e WO any write frees the oldest result
+``BIST(e)``        0x11C+32e RW write [0]=1: start the self-test;
+                                read [0] running, [1] finished, [2] passed,
+                                [7:4] failing macro, [8] last start refused
+================== ====== ===== ==============================================
+
+``i`` runs from 0 to ``FAN_IN``-1 and ``e`` from 0 to 5. The job registers
+hold their values after a submission, so a job that differs in one lane
+needs only that lane written again. The lane field of each run descriptor
+is ``i`` and its tag is ``JOB_TAG``. The fields read back as written, with
+unused bits 0.
+
+4.5 Jobs and results
+--------------------
+
+A write to ``JOB_SUBMIT`` copies the job registers into the dispatcher,
+where the job is pending until an engine takes it. A submission while a job
+is pending is refused, leaves the pending job as it was, and sets
+``IRQ_STATUS[16]``. So is a submission that names engines 6 to 14.
+
+Each engine has ``JOB_DEPTH`` result entries, and a job is outstanding from
+the cycle in which the dispatcher sends it until software frees its result
+with ``RES_POP``. The dispatcher sends the pending job to an engine with
+fewer than ``JOB_DEPTH`` outstanding jobs and no self-test running or
+reserved. A job for any engine goes to the one with the fewest outstanding
+jobs, the lowest number on a tie. When no engine can take it, the job stays
+pending, so a job submitted while every engine is busy waits and is never
+lost. Results of one engine are read in the order of its jobs. A completion
+always finds a free entry, since an engine never holds more jobs than its
+entries.
+
+``IRQ_STATUS[e]`` is high while engine ``e`` holds a result. A ``RES_POP``
+when none is held is ignored.
+
+4.6 Self-test
+-------------
+
+A start written to ``BIST(e)`` is taken when engine ``e`` is idle, has no
+outstanding job, and the pending job, if there is one, does not name engine
+``e`` or any engine. Otherwise it is refused, ``BIST(e)[8]`` and
+``IRQ_STATUS[17]`` are set, and nothing else happens. A start that is taken
+clears ``BIST(e)[8]`` and reserves the engine: the dispatcher sends it no
+job until its result arrives. When a start and a submission reach the core in
+the same cycle, the submission is taken first, so a start that the job
+would conflict with is refused. At the end, ``BIST(e)`` reports the result
+and ``IRQ_STATUS[8+e]`` is set.
+
+4.7 Interrupt
+-------------
+
+``axi_irq`` is high while any bit of ``IRQ_STATUS`` is high with its bit of
+``IRQ_ENABLE`` set. It comes from a register on ``clk_reg``.
+
+4.8 Order of accesses
+---------------------
+
+The register block serves one AXI4-Lite transfer at a time. When a read
+and a write are both waiting in one cycle, the write is served first, so a
+read of the same register returns the value written. Write addresses and
+data may arrive in either order or together. ``axi_awready`` and
+``axi_wready`` rise together once both are valid. A write response or read
+data waits for ``axi_bready`` or ``axi_rready`` as long as needed.
+
+4.9 Clocks
+----------
+
+``clk_reg`` is ``clk`` divided by two through a clock gate whose enable
+toggles every core cycle. It is high for the first half of every second core
+cycle. ``clk_reg_out`` forwards it, and the AXI4-Lite master and its budgets
+count from that pin. ``clk_reg`` rises together with ``clk`` on the second
+core edge after ``rst_n`` is sampled high, and on every second edge after
+that.
+
+In shift mode ``scan_en`` is high and the clock gate passes every edge of
+``clk``, so the register domain shifts at the scan clock.
+
+4.10 Resets
+-----------
+
+``rst_n`` resets the core domain of the top and of all six engines, and
+must be held low for at least 16 cycles of ``clk``. It holds the divider, so
+``clk_reg`` and ``clk_reg_out`` stay low while it is low. The register block
+and the AXI4-Lite master therefore stop together and resume together, and an
+AXI4-Lite transfer in progress completes after the release as if nothing had
+happened. ``rst_n`` does not reset the register block. Everything listed as
+core state below is cleared: pending job, outstanding counts, results,
+self-test results and interrupt flags.
+
+``axi_aresetn`` resets the register block alone, and must be held low for
+at least 8 cycles of ``clk_reg`` while ``clk_reg`` runs. When both resets
+are asserted, it must stay low for 8 ``clk_reg`` cycles after ``rst_n`` is
+released. Power-up follows that rule. While ``axi_aresetn`` is low,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low, ``axi_irq`` is low, and the job registers and
+``IRQ_ENABLE`` return to 0. The engines, the dispatcher and the core state
+go on. The first transfer can be taken in the first ``clk_reg`` cycle
+after ``axi_aresetn`` is sampled high.
+
+The core ignores every request from the register block (submission, result
+pop, self-test start, interrupt clear) from the release of ``rst_n`` until
+it has seen the register block in reset and then out of it, and again from
+the cycle in which it sees ``axi_aresetn`` low until it sees it high. A
+request whose write response was sent before ``axi_aresetn`` fell is always
+taken. The register block's own state at power-up therefore never reaches
+the core.
+
+The core state is held in core-domain registers that only ``rst_n`` resets:
+the pending job, the outstanding counts, the result entries, the self-test
+results and the interrupt flags. A completion or self-test result that
+arrives during ``axi_aresetn`` is kept and read after it.
+
+4.11 Test
+---------
+
+Every flip-flop is a scan flop. In shift mode ``scan_en`` is high and the
+eight chains of the top shift from ``scan_in`` to ``scan_out`` at 100 MHz.
+Each of the top's chains runs through its own flops and then through the
+chain of the same number in each engine, with a lockup latch where the chain
+crosses between levels.
