@@ -67,9 +67,8 @@ and the next block of the run starts on the following word. A block of
 ``n`` keys at uniform width ``w`` therefore takes ``3 + ceil((n-1)w/64)``
 words.
 
-A width above 64 is a format error. The decoder then takes the width as 64
-and the keys of the run are undefined, but the engine still ends the run at
-its last block.
+A width above 64 is a format error. The decoder takes such a width as 64
+and ends the run at its last block as usual.
 
 The encoder sets ``m`` to the smallest delta of the block and each width to
 the bit length of the largest stored field of its miniblock, 0 when every

@@ -1,0 +1,364 @@
+#!/usr/bin/env python3
+# ==============================================================
+# generate.py
+# Writes every testbench case folder
+# ==============================================================
+
+import random
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1]))
+
+from model.codec import MASK64, UNIT_WORDS, as_memory, decode_blocks, encode_run
+from model.engine import FAN_IN, output_descriptor, run_descriptor, run_job
+
+ANY_ENGINE     = 0xF
+ENGINES        = 6
+INPUT_BASE     = 0x100
+OVER_READ      = 16
+OUTPUT_ALIGN   = 0x400
+CHANNEL_UNITS  = 4
+MAX_KEYS       = 60000
+MAX_WORDS      = 1536 * 1024 // 8
+
+
+# --------------------------------------------------------------
+# Case assembly
+# --------------------------------------------------------------
+
+def align_up(value, step):
+    return -(-value // step) * step
+
+
+class Case:
+
+    def __init__(self, name, seed, align=1):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.align = align
+        self.memory = {}
+        self.runs = []
+        self.jobs = []
+        self.next_unit = INPUT_BASE
+        self.tags = self.rng.sample(range(128), 128)
+
+    def place(self, words):
+        start = align_up(self.next_unit, self.align)
+        self.memory.update({start * UNIT_WORDS + offset: word
+                            for offset, word in enumerate(words)})
+        self.runs.append((start, words))
+        self.next_unit = start + len(words) // UNIT_WORDS + OVER_READ
+        return start
+
+    def add_job(self, runs, engine=ANY_ENGINE, tag=None):
+        """Add a job from FAN_IN encoded runs, None for an empty lane."""
+        if len(runs) != FAN_IN:
+            raise ValueError(f"{self.name}: job with {len(runs)} lanes")
+        if tag is None:
+            tag = self.tags[len(self.jobs)]
+
+        descriptors = []
+        for lane, words in enumerate(runs):
+            if words:
+                descriptors.append(run_descriptor(self.place(words), lane, tag))
+            else:
+                descriptors.append(run_descriptor(0, lane, tag, empty=True))
+        self.jobs.append((engine, tag, descriptors))
+
+    def run(self):
+        """Run every job through the model, outputs in a region of their own."""
+        unit = align_up(self.next_unit + OVER_READ, OUTPUT_ALIGN)
+        self.results = []
+        for engine, tag, descriptors in self.jobs:
+            unit = align_up(unit, self.align)
+            output = output_descriptor(unit, tag)
+            result, image = run_job(self.memory, descriptors, output)
+            words = [image[address] for address in sorted(image)]
+            self.results.append((engine, descriptors, output, result, words))
+            unit += result.length + OVER_READ
+
+    def write(self):
+        folder = HERE / self.name
+        folder.mkdir(exist_ok=True)
+
+        lines = []
+        for start, words in sorted(self.runs):
+            lines.append(f"@{start * UNIT_WORDS:x}")
+            lines += [f"{word:016x}" for word in words]
+        (folder / "memory.hex").write_text("\n".join(lines) + "\n")
+
+        lines = [f"{len(self.results):016x}"]
+        for engine, descriptors, output, _, _ in self.results:
+            lines += [f"{value:016x}" for value in [engine] + descriptors + [output]]
+        (folder / "jobs.hex").write_text("\n".join(lines) + "\n")
+
+        lines = []
+        for _, _, _, result, words in self.results:
+            lines += [f"{value:016x}" for value in result]
+            lines += [f"{word:016x}" for word in words]
+        (folder / "expect.hex").write_text("\n".join(lines) + "\n")
+
+    def summary(self):
+        keys = sum(result.keys for *_, result, _ in self.results)
+        words = sum(len(words) for _, words in self.runs)
+        bits = 64 * words / keys if keys else 0.0
+        if keys > MAX_KEYS or words > MAX_WORDS:
+            raise ValueError(f"{self.name}: {keys} keys, {words} words over budget")
+        return self.name, len(self.results), keys, bits, words
+
+
+# --------------------------------------------------------------
+# Key patterns
+# --------------------------------------------------------------
+
+def walk(rng, count, bits, start=0):
+    """Keys from start with random deltas below 2**bits, modulo 2**64."""
+    keys = []
+    key = start
+    for _ in range(count):
+        keys.append(key & MASK64)
+        key += rng.getrandbits(bits)
+    return keys
+
+
+def sorted_walk(rng, count, bits, start=None):
+    span = count << bits
+    if span > MASK64:
+        raise ValueError(f"{count} keys at {bits} bits would wrap")
+    if start is None:
+        start = rng.randrange(MASK64 + 1 - span)
+    return walk(rng, count, bits, start)
+
+
+def segments(rng, parts, start=0):
+    """Sorted keys in segments of (count, delta bits)."""
+    keys = []
+    key = start
+    for count, bits in parts:
+        for _ in range(count):
+            key += rng.getrandbits(bits)
+            keys.append(key)
+    if keys and keys[-1] > MASK64:
+        raise ValueError("segments wrap")
+    return keys
+
+
+def mixed_lane(rng, count, base):
+    bits = rng.choice((0, 3, 9, 17, 24, 30, 38, 46, 52))
+    if not rng.randrange(4):
+        parts = []
+        while count > 0:
+            part = min(count, rng.choice((32, 64, 128, 200)))
+            parts.append((part, rng.choice((0, 5, 12, 20, 33, 44))))
+            count -= part
+        return segments(rng, parts, base)
+    return walk(rng, count, bits, base)
+
+
+def mixed_job(rng, low, high, empty_chance=0.0):
+    base = rng.getrandbits(40)
+    runs = []
+    for _ in range(FAN_IN):
+        if rng.random() < empty_chance:
+            runs.append(None)
+            continue
+        keys = mixed_lane(rng, rng.randint(low, high), base + rng.getrandbits(36))
+        runs.append(encode_run(keys))
+    return runs
+
+
+# --------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------
+
+def edge():
+    case = Case("edge", 101)
+    rng = case.rng
+
+    # lane sizes around block boundaries
+    case.add_job([
+        None,
+        encode_run([0x0123_4567_89AB_CDEF]),
+        encode_run(sorted_walk(rng, 200, 20)),
+        encode_run(sorted_walk(rng, 128, 20)),
+        encode_run(sorted_walk(rng, 129, 20)),
+        None,
+        encode_run(sorted(rng.getrandbits(64) for _ in range(45)) + [MASK64] * 3),
+        encode_run([0x1000 + 0x40 * index for index in range(100)]),
+    ], tag=0x00)
+
+    case.add_job([None] * FAN_IN, tag=0x7F)
+
+    # ties across lanes, all ones and a width-64 miniblock
+    shared = sorted(rng.sample(range(1000, 1100), 60))
+    case.add_job([
+        encode_run(shared),
+        encode_run(sorted(shared + shared[::3])),
+        encode_run([shared[10]]),
+        encode_run(shared[20:] + [MASK64, MASK64]),
+        encode_run([5, 6, 7, (1 << 63) + 9, (1 << 63) + 10, MASK64]),
+        encode_run([0, 1, 2, 3, 1 << 63, MASK64, MASK64]),
+        encode_run([shared[0]] * 130),
+        encode_run([MASK64] * 4),
+    ], tag=0x01)
+
+    # one lane of mixed block widths, the rest plain
+    parts = [(128, 3), (128, 20), (128, 0), (128, 41), (128, 6), (60, 12)]
+    stepped = segments(rng, parts, start=1 << 40)
+    stepped_words = encode_run(stepped, block_widths=[None, None, None, None, 64, 30])
+    widths = {tuple(block[2]) for block in decode_blocks(as_memory(stepped_words), 0)}
+    if len(widths) < 5:
+        raise ValueError(f"edge: stepped lane has widths {widths}")
+    case.add_job([
+        stepped_words,
+        encode_run([0]),
+        encode_run([0] * 150),
+        None,
+        encode_run(sorted_walk(rng, 300, 30, start=1 << 40)),
+        encode_run(sorted_walk(rng, 256, 8, start=(1 << 40) + 5000)),
+        None,
+        encode_run(sorted_walk(rng, 90, 38, start=1 << 40)),
+    ], tag=0x02)
+
+    # one non-empty lane
+    case.add_job([None] * 7 + [encode_run(sorted_walk(rng, 256, 33))], tag=0x03)
+
+    # header widths 65 and 200, decoded as 64
+    case.add_job([
+        encode_run(sorted_walk(rng, 100, 16, start=1 << 50)),
+        None,
+        encode_run(sorted_walk(rng, 120, 16, start=1 << 50)),
+        None,
+        encode_run(sorted_walk(rng, 140, 16, start=1 << 50),
+                   block_widths=[(65, 200, 16, 64), None]),
+        encode_run(sorted_walk(rng, 64, 16, start=1 << 50)),
+        None,
+        encode_run(sorted_walk(rng, 10, 16, start=1 << 50)),
+    ], tag=0x04)
+    return case
+
+
+def sustained():
+    case = Case("sustained", 102)
+    rng = case.rng
+    base = rng.getrandbits(56)
+    case.add_job([encode_run(walk(rng, rng.randint(2560, 2640), 46,
+                                  base + rng.getrandbits(44)), width=46)
+                  for _ in range(FAN_IN)])
+    return case
+
+
+def one_lane():
+    case = Case("one_lane", 103)
+    rng = case.rng
+    low = sorted_walk(rng, 6000, 46, start=rng.getrandbits(48))
+    above = low[-1] + 1
+    runs = [encode_run(walk(rng, rng.randint(280, 320), 46,
+                            above + rng.getrandbits(44)), width=46)
+            for _ in range(FAN_IN)]
+    runs[3] = encode_run(low, width=46)
+    case.add_job(runs)
+    return case
+
+
+def virus_runs(rng, low, high):
+    return [encode_run(walk(rng, rng.randint(low, high), 64, rng.getrandbits(64)),
+                       width=64)
+            for _ in range(FAN_IN)]
+
+
+def virus():
+    case = Case("virus", 104)
+    case.add_job(virus_runs(case.rng, 2380, 2420))
+    return case
+
+
+def multijob():
+    case = Case("multijob", 105)
+    for _ in range(6):
+        case.add_job(mixed_job(case.rng, 100, 400))
+    return case
+
+
+def random_case(name, seed):
+    case = Case(name, seed)
+    rng = case.rng
+    for _ in range(3):
+        case.add_job(mixed_job(rng, 1, rng.choice((300, 900, 1500)), empty_chance=0.15),
+                     engine=rng.choice((ANY_ENGINE, rng.randrange(ENGINES))))
+    return case
+
+
+def top_sustained():
+    case = Case("top_sustained", 106)
+    rng = case.rng
+    for engine in range(ENGINES):
+        base = rng.getrandbits(60)
+        case.add_job([encode_run(walk(rng, rng.randint(1220, 1260), 30,
+                                      base + rng.getrandbits(28)), width=30)
+                      for _ in range(FAN_IN)], engine=engine)
+    return case
+
+
+def top_virus():
+    case = Case("top_virus", 107)
+    for engine in range(ENGINES):
+        case.add_job(virus_runs(case.rng, 1180, 1220), engine=engine)
+    return case
+
+
+def top_basic():
+    case = Case("top_basic", 108)
+    for engine in (0, ANY_ENGINE, 3, ANY_ENGINE, ANY_ENGINE, 5, 1, ANY_ENGINE):
+        case.add_job(mixed_job(case.rng, 20, 150, empty_chance=0.1), engine=engine)
+    return case
+
+
+def top_contention():
+    # Runs are at most 4 units and start on a multiple of 8 units, so every
+    # unit that the job reads or writes has address bit 2 clear (channel 0).
+    # The engine's over-read past each run still reaches channel 1.
+    case = Case("top_contention", 109, align=2 * CHANNEL_UNITS)
+    rng = case.rng
+    for engine in range(ENGINES):
+        base = rng.getrandbits(48)
+        runs = [encode_run(sorted_walk(rng, rng.randint(8, 16), 10,
+                                       start=base + rng.getrandbits(10)))
+                for _ in range(FAN_IN)]
+        case.add_job(runs, engine=engine)
+    return case
+
+
+def check_contention(case):
+    spans = [(start, len(words) // UNIT_WORDS) for start, words in case.runs]
+    spans += [(output & ((1 << 34) - 1), result.length)
+              for _, _, output, result, _ in case.results]
+    for start, length in spans:
+        if start % (2 * CHANNEL_UNITS) or length > CHANNEL_UNITS:
+            raise ValueError(f"{case.name}: run at {start:#x} of {length} units "
+                             "leaves channel 0")
+
+
+# --------------------------------------------------------------
+# Main
+# --------------------------------------------------------------
+
+def main():
+    cases = [edge(), sustained(), one_lane(), virus(), multijob(),
+             random_case("random1", 110), random_case("random2", 111),
+             top_sustained(), top_virus(), top_basic(), top_contention()]
+
+    print(f"{'case':<16} {'jobs':>4} {'keys':>7} {'bits/key':>8} {'words':>7}")
+    for case in cases:
+        case.run()
+        if case.name == "top_contention":
+            check_contention(case)
+        name, jobs, keys, bits, words = case.summary()
+        case.write()
+        print(f"{name:<16} {jobs:>4} {keys:>7} {bits:>8.2f} {words:>7}")
+
+
+if __name__ == "__main__":
+    main()
