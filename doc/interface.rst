@@ -23,9 +23,9 @@ Addresses on the read and write ports are in 64-byte units (34 bits, a
 bytes 0 to 31 and beat 1 bytes 32 to 63. Within a beat, the 64-bit word at
 byte offset 8k lies on bits 64k+63 to 64k. Words are little-endian.
 
-``FAN_IN`` is the merge fan-in, 8 in this build. ``JOB_DEPTH`` is
-``32 / FAN_IN`` rounded down, 4 in this build, and is the number of jobs
-that an engine holds at one time.
+``FAN_IN`` is the merge fan-in, 4 in this build. ``JOB_DEPTH`` is the
+smaller of 4 and ``32 / FAN_IN`` rounded down, 4 in this build, and is the
+number of jobs that an engine holds at one time.
 
 2 Data formats
 ==============
@@ -262,12 +262,16 @@ Index                        Macro
 3.7 Reset
 ---------
 
-``rst_n`` must be held low for at least 16 cycles of ``clk``. While it is
-low, every valid and ready output is low, no transfer is taken on any port,
-and every queue, counter and state machine returns to idle. Jobs, staged
-beats and results held at the time are lost, and the memories' contents
-are undefined. The first transfer can be taken in the first cycle after
-``rst_n`` is sampled high. Outstanding reads and writes of the memory system
+``rst_n`` must be held low for at least 16 cycles of ``clk``. It is
+registered at the pin and reaches the logic through a pipeline, so it takes
+effect at most four cycles after it is first sampled low and ends at most
+four cycles after it is first sampled high. From the fourth cycle after
+``rst_n`` is sampled low until it ends, every valid and ready output is low,
+no transfer is taken on any port, and every queue, counter and state machine
+returns to idle. Jobs, staged beats and results held at the time are lost,
+and the memories' contents are undefined. A transfer offered in the first
+cycle after ``rst_n`` is sampled high is held by its sender as usual and
+taken when the ready rises, which is at most four cycles later. Outstanding reads and writes of the memory system
 must be reset with the engine, as the channel controllers are at the top.
 
 4 Top ``merge_top``
@@ -497,8 +501,8 @@ released. Power-up follows that rule. While ``axi_aresetn`` is low,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low, ``axi_irq`` is low, and the job registers and
 ``IRQ_ENABLE`` return to 0. The engines, the dispatcher and the core state
-go on. The first transfer can be taken in the first ``clk_reg`` cycle
-after ``axi_aresetn`` is sampled high.
+go on. An access offered in the first ``clk_reg``
+cycle after ``axi_aresetn`` is sampled high is served as usual.
 
 The core ignores every request from the register block (submission, result
 pop, self-test start, interrupt clear) from the release of ``rst_n`` until

@@ -8,7 +8,7 @@ from collections import namedtuple
 from model.codec import UNIT_WORDS, decode_run, encode_run
 from model.merge import merge_lanes
 
-FAN_IN       = 8
+FAN_IN       = 4
 START_BITS   = 34
 START_MASK   = (1 << START_BITS) - 1
 EMPTY_BIT    = 34

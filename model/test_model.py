@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.codec import (MASK64, as_memory, decode_blocks, decode_run,
                          encode_block, encode_run)
-from model.engine import (JobResult, output_descriptor, parse_descriptor,
+from model.engine import (FAN_IN, JobResult, output_descriptor, parse_descriptor,
                           run_descriptor, run_job)
 from model.merge import merge_lanes, merge_two
 
@@ -233,8 +233,8 @@ class EngineTest(unittest.TestCase):
         self.memory = {}
         self.lanes = []
         self.descriptors = []
-        for lane in range(8):
-            if lane == 5:
+        for lane in range(FAN_IN):
+            if lane == FAN_IN - 2:
                 self.lanes.append([])
                 self.descriptors.append(run_descriptor(0, lane, 0x2A, empty=True))
                 continue
@@ -261,7 +261,7 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(run_job(self.memory, shuffled, output), expected)
 
     def test_all_empty_job(self):
-        descriptors = [run_descriptor(0, lane, 3, empty=True) for lane in range(8)]
+        descriptors = [run_descriptor(0, lane, 3, empty=True) for lane in range(FAN_IN)]
         result, image = run_job({}, descriptors, output_descriptor(0x2000, 3))
         self.assertEqual(result, JobResult(3, 0, 0))
         self.assertEqual(image, {})

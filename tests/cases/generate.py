@@ -20,6 +20,8 @@ INPUT_BASE     = 0x100
 OVER_READ      = 16
 OUTPUT_ALIGN   = 0x400
 CHANNEL_UNITS  = 4
+# workloads keep their length at any fan-in
+LANE_SCALE     = 8 // FAN_IN
 MAX_KEYS       = 60000
 MAX_WORDS      = 1536 * 1024 // 8
 
@@ -51,6 +53,11 @@ class Case:
         self.runs.append((start, words))
         self.next_unit = start + len(words) // UNIT_WORDS + OVER_READ
         return start
+
+    def add_jobs(self, runs, tag):
+        """Add the edge lists of eight lanes as jobs of FAN_IN lanes each."""
+        for index in range(0, len(runs), FAN_IN):
+            self.add_job(runs[index:index + FAN_IN], tag=tag + 0x20 * (index // FAN_IN))
 
     def add_job(self, runs, engine=ANY_ENGINE, tag=None):
         """Add a job from FAN_IN encoded runs, None for an empty lane."""
@@ -178,7 +185,7 @@ def edge():
     rng = case.rng
 
     # lane sizes around block boundaries
-    case.add_job([
+    case.add_jobs([
         None,
         encode_run([0x0123_4567_89AB_CDEF]),
         encode_run(sorted_walk(rng, 200, 20)),
@@ -193,7 +200,7 @@ def edge():
 
     # ties across lanes, all ones and a width-64 miniblock
     shared = sorted(rng.sample(range(1000, 1100), 60))
-    case.add_job([
+    case.add_jobs([
         encode_run(shared),
         encode_run(sorted(shared + shared[::3])),
         encode_run([shared[10]]),
@@ -211,7 +218,7 @@ def edge():
     widths = {tuple(block[2]) for block in decode_blocks(as_memory(stepped_words), 0)}
     if len(widths) < 5:
         raise ValueError(f"edge: stepped lane has widths {widths}")
-    case.add_job([
+    case.add_jobs([
         stepped_words,
         encode_run([0]),
         encode_run([0] * 150),
@@ -223,10 +230,10 @@ def edge():
     ], tag=0x02)
 
     # one non-empty lane
-    case.add_job([None] * 7 + [encode_run(sorted_walk(rng, 256, 33))], tag=0x03)
+    case.add_job([None] * (FAN_IN - 1) + [encode_run(sorted_walk(rng, 256, 33))], tag=0x03)
 
     # header widths 65 and 200, decoded as 64
-    case.add_job([
+    case.add_jobs([
         encode_run(sorted_walk(rng, 100, 16, start=1 << 50)),
         None,
         encode_run(sorted_walk(rng, 120, 16, start=1 << 50)),
@@ -244,7 +251,7 @@ def sustained():
     case = Case("sustained", 102)
     rng = case.rng
     base = rng.getrandbits(56)
-    case.add_job([encode_run(walk(rng, rng.randint(2560, 2640), 46,
+    case.add_job([encode_run(walk(rng, rng.randint(2560 * LANE_SCALE, 2640 * LANE_SCALE), 46,
                                   base + rng.getrandbits(44)), width=46)
                   for _ in range(FAN_IN)])
     return case
@@ -271,7 +278,7 @@ def virus_runs(rng, low, high):
 
 def virus():
     case = Case("virus", 104)
-    case.add_job(virus_runs(case.rng, 2380, 2420))
+    case.add_job(virus_runs(case.rng, 2380 * LANE_SCALE, 2420 * LANE_SCALE))
     return case
 
 
@@ -296,7 +303,7 @@ def top_sustained():
     rng = case.rng
     for engine in range(ENGINES):
         base = rng.getrandbits(60)
-        case.add_job([encode_run(walk(rng, rng.randint(1220, 1260), 30,
+        case.add_job([encode_run(walk(rng, rng.randint(1220 * LANE_SCALE, 1260 * LANE_SCALE), 30,
                                       base + rng.getrandbits(28)), width=30)
                       for _ in range(FAN_IN)], engine=engine)
     return case
@@ -305,7 +312,7 @@ def top_sustained():
 def top_virus():
     case = Case("top_virus", 107)
     for engine in range(ENGINES):
-        case.add_job(virus_runs(case.rng, 1180, 1220), engine=engine)
+        case.add_job(virus_runs(case.rng, 1180 * LANE_SCALE, 1220 * LANE_SCALE), engine=engine)
     return case
 
 
