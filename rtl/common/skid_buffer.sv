@@ -1,0 +1,85 @@
+// ============================================================
+// skid_buffer.sv
+// Two-entry register slice with registered ready
+// ============================================================
+
+module skid_buffer #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             ready_q;
+
+  logic             take;
+  logic             main_free;
+  logic             main_valid_next;
+  logic             skid_valid_next;
+
+  // ------------------------------------------------------------
+  // Next state
+  // ------------------------------------------------------------
+  assign take      = in_valid & ready_q;
+  assign main_free = !main_valid | out_ready;
+
+  always_comb begin
+    main_valid_next = main_valid;
+    skid_valid_next = skid_valid;
+    if (main_free) begin
+      main_valid_next = skid_valid | take;
+      skid_valid_next = 1'b0;
+    end else if (take) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Control
+  // ------------------------------------------------------------
+  // Ready is its own flop so that it stays low during reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q    <= 1'b0;
+    end else begin
+      main_valid <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      ready_q    <= !skid_valid_next;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Data
+  // ------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      if (skid_valid) begin
+        main_data <= skid_data;
+      end else begin
+        main_data <= in_data;
+      end
+    end
+    if (!main_free && take) begin
+      skid_data <= in_data;
+    end
+  end
+
+  assign in_ready  = ready_q;
+  assign out_valid = main_valid;
+  assign out_data  = main_data;
+
+endmodule
