@@ -1,0 +1,19 @@
+# ==============================================================
+#  picture.tcl
+#  Layout picture of a placed level
+# ==============================================================
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# The grid would hide the cells, so its wires are dropped in this session only
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
+
+save_image -resolution 0.2 $::env(IMAGE)
