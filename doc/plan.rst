@@ -1,0 +1,275 @@
+..
+   ============================================================
+   plan.rst
+   Specification, floorplan and clocking of the cluster
+   ============================================================
+
+=========================================
+Merge Engine Cluster: Design Specification
+=========================================
+
+1 Design
+========
+
+The cluster is the merge stage of a database sort accelerator. It reads
+sorted runs of compressed 64-bit keys from two DDR5-5600 channels, merges
+them in six engines, and writes each merged run back compressed. It is built
+in ASAP7 in two levels. The partition ``merge_engine`` is hardened once and
+placed six times. The top ``merge_top`` holds the job dispatcher, the read
+and write crossbar, the AXI4-Lite register block, and the clock and reset
+logic.
+
+Every engine, the dispatcher and the crossbar run on the core clock
+``clk``, the channel controllers' half-rate clock at 1.4 GHz. The register
+block runs on ``clk_reg`` at 700 MHz, divided from ``clk`` at the top and
+synchronous to it. All resets are synchronous, so the design has no
+asynchronous crossing. Ports, formats and registers are specified in the
+interface specification (Merge Engine Cluster: Interface), which this
+document does not repeat.
+
+The targets are those of the Requirements, section Targets. The table
+below lists the ones that shape the design.
+
+=============================== ===========================================
+Item                            Target
+=============================== ===========================================
+Core clock                      1.4 GHz (714 ps) at SS, 0.63 V, 100 C
+Register clock                  700 MHz, divided from the core clock
+Scan shift clock                100 MHz
+Uncertainty                     25 ps setup, 8 ps hold
+Channel port budget             290 ps
+AXI4-Lite port budget           780 ps, from ``clk_reg_out``
+Partition utilization           62%
+Channels between partitions     12 um at most
+SLVT share                      28% of cells at most
+Skew                            60 ps in a partition, 120 ps across levels
+Layers                          partition M1 to M6, top to M7, M8 and M9 power
+Static IR drop                  3% per rail, 2% at clock cells, at 1.25 times
+                                virus power
+Rate                            one key per cycle per engine at 48 bits a key
+=============================== ===========================================
+
+2 Rate and bandwidth
+====================
+
+2.1 Compressed size
+-------------------
+
+A block of 128 keys at a uniform width ``w`` takes ``192 + 127w`` bits.
+The table below gives the sizes that the design and the testbenches use.
+
+======== ================ ================ ===============================
+Width    Bits per block   Bits per key     Use
+======== ================ ================ ===============================
+30       4,002            31.3             top sustained workload
+46       6,034            47.1             partition sustained workload
+64       8,320            65.0             power virus
+======== ================ ================ ===============================
+
+2.2 Bandwidth
+-------------
+
+An engine merges one key per cycle, 1.4 Gkey/s. At 48 bits a key it reads
+and writes 8.4 GB/s each way, so six engines need 100.8 GB/s against the
+89.6 GB/s of the two channels (44.8 GB/s each at 256 bits per core cycle).
+The cluster is then bound by memory bandwidth and only the pass count of
+the sort changes. At 32 bits a key the six engines need 67.2 GB/s, and all
+of them run at full rate.
+
+A lane buffer is written 64 bits a cycle and the write buffer is read 64
+bits a cycle, which is 11.2 GB/s against a need of 8.4 GB/s, or 1.33 times
+the rate at 48 bits a key.
+
+2.3 Read latency and beats in flight
+------------------------------------
+
+A lane's 1 KB buffer holds 32 beats. A lane that wins every comparison at
+48 bits a key consumes 0.1875 beats a cycle, so 30 beats cover 160 cycles.
+The partition's own stages take about 20 of these (port registers, staging,
+the bus east, the macro write and the read), which leaves a read latency of
+140 cycles at the partition's ports. The interface specification states
+this figure and the testbenches use it.
+
+The same 0.1875 beats a cycle over a round trip of about 160 cycles needs
+30 beats in flight, so the engine allows 32 beats (16 requests of 64 bytes).
+The engine counts a beat from its request until it is written into the lane
+buffer, and its staging buffer holds 32 beats. Staging therefore never
+fills, ``rd_rsp_ready`` never falls outside reset, and a bunched return of
+every outstanding beat, for example after a DRAM refresh, cannot hold a
+channel. Staging drains one 64-bit word a cycle, which is the 1.33 times
+margin of section 2.2 for the whole engine.
+
+3 Partition
+===========
+
+3.1 Pipeline
+------------
+
+Data flows from the read port through ``FAN_IN`` lanes into the merge tree,
+then through the block encoder to the write port. The table below lists the
+units.
+
+=================== ================================================ =======
+Unit                Function                                         Macros
+=================== ================================================ =======
+``run_fetcher``     descriptor queue by lane, read requests,         1 + 0
+                    staging, lane buffer refill, slot arrival bits
+lane buffers        1 KB a lane, 128x64 1R1W                         ``FAN_IN``
+``lane_decoder``    header parse, bit unpack, group delta, sum        none
+``merge_tree``      ``FAN_IN`` - 1 compare-select nodes               none
+``block_encoder``   delta, minimum, widths, block stores, packer,    3
+                    write buffer, write port
+``sram_bist``       march C- over every SRAM                         none
+``merge_engine``    port registers, busy, self-test gating           none
+=================== ================================================ =======
+
+The macros map to the platform's views as follows: 128x64 1R1W is
+``fakeregfile_128x64``, 64x64 1R1W is ``fakeregfile_64x64``, 32x46 is
+``fakeregfile_32x46`` and 128x64 single-port is ``fakeram7_128x64``. Each
+sits behind a wrapper (``sram_1r1w``, ``sram_1rw``) that registers its read
+data at the macro's pins and holds the self-test multiplexers.
+
+3.2 Timing budget
+-----------------
+
+The period at the slow corner is 714 ps. Two loops must close in one cycle
+by their RTL structure: the decoder's running sum (a 64-bit add of the
+precomputed group delta with the block-restart select) and each tree node's
+64-bit compare, select and pop. The table below gives their budget by
+threshold voltage, from the platform's SS Liberty for a scan flop at 4 fF.
+
+================================== ========= ========
+Item                               SLVT, ps  LVT, ps
+================================== ========= ========
+Period                             714       714
+Setup uncertainty                  25        25
+Scan flop clock-to-Q and setup     90        110
+Skew allowance in a partition      30        30
+Logic and wire before 5% derate    569       549
+Logic and wire after 5% derate     542       523
+================================== ========= ========
+
+An RVT scan flop takes about 150 ps, so RVT serves only paths with slack.
+No loop hop is longer than about 46 um, which is about 50 ps of wire there
+and back. A macro's read data is registered at its pins because its
+clock-to-output is 218 ps, or 240 ps with the 10% derate of its
+typical-only view.
+
+3.3 Floorplan
+-------------
+
+The partition is a 5:1 strip whose long edges face the neighbouring engines
+and carry no pins. Every port, scan included, is on the west edge on M4 and
+M6. Utilization is standard-cell area (taps included, fill and decap not)
+over the core area less the macro footprints, and its target is 62%.
+
+The table below gives the macro area at ``FAN_IN`` = 8.
+
+===================== ====== =============== ==========
+Macro                 Count  Size, um        Area, um2
+===================== ====== =============== ==========
+fakeregfile_128x64    8      8.36 x 33.60    2,247
+fakeram7_128x64       2      16.72 x 21.60   722
+fakeregfile_64x64     1      8.36 x 28.00    234
+fakeregfile_32x46     1      6.08 x 16.80    102
+Total                 12                     3,306
+===================== ====== =============== ==========
+
+The west end holds the port registers, the fetcher with its staging buffer,
+the descriptor queue, and the encoder with its two block stores and the
+write buffer. The eight lane buffers stand east of it, alternating against
+the north and south edges with their pins facing west, each with its
+decoder beside it. Each leaf node of the tree sits between its lane pair,
+each level-2 node between its two leaves, and the root in the middle of the
+lane section between lanes 3 and 4. The root's output reaches the encoder
+through three register stages. The read-response bus runs east along the
+strip with a register stage about every 100 um.
+
+The west end therefore carries the densest wiring, and the decoders and
+buffers next to it carry most of the virus current.
+
+4 Top
+=====
+
+4.1 Floorplan
+-------------
+
+The die is a rectangle. The spine runs along the west edge and holds the
+top's logic: the register block at its north end, the dispatcher at
+mid-spine and the crossbar stages along it. The six partitions stand east
+of the spine, stacked north to south with channels of at most 12 um between
+them, each with its west edge on the spine. The channel ports are on the
+west edge, ``ch0_`` on the northern half and ``ch1_`` on the southern, with
+``clk`` and ``rst_n`` between them. AXI4-Lite and ``clk_reg_out`` are on the
+north edge above the register block. Scan ports are at the south end of the
+west edge.
+
+The spine crosses up to 400 um, so the crossbar has a register stage at
+each channel port, at each engine port, and one between them.
+
+4.2 Clocks
+----------
+
+The table below gives the clocks of each mode.
+
+======= ================ ========= ========================================
+Mode    Clock            Period    Source
+======= ================ ========= ========================================
+func    ``clk``          714 ps    port ``clk``
+func    ``clk_reg``      1428 ps   clock gate on ``clk``, enable toggled
+                                   every cycle
+func    ``clk_reg_out``  1428 ps   ``clk_reg`` forwarded on its output port
+shift   ``clk``          10 ns     port ``clk``; ``clk_reg`` follows it
+                                   through the gate's test enable
+======= ================ ========= ========================================
+
+The divider is an integrated clock gate whose enable flop toggles every
+core cycle, so its test enable ``scan_en`` lets the register domain shift at
+the scan clock with no clock multiplexer. Paths between ``clk`` and
+``clk_reg`` are synchronous and are timed at the core period. A
+core-to-register signal is a level, and a register-to-core request is taken
+once.
+
+5 Power
+=======
+
+The partition grid uses M1 rails and straps up to M6, with its supply pins
+on M6 and straps over every macro. The top adds a mesh on M7, M8 and M9,
+with M8 and M9 for power only, fed from bumps on a 50 um pitch, VDD and VSS
+alternating, over the whole die.
+
+Macro power is added at the Requirements' estimates: 2.0 mW per 128x64
+1R1W, 1.5 mW per 64x64 1R1W, 1.2 mW per 128x64 single-port and 0.4 mW per
+32x46, which is 20.3 mW per engine at ``FAN_IN`` = 8.
+
+Static drop scales with current, so the 3% limit at 1.25 times virus power
+is 2.4% at the virus power that sign-off computes, and the 2% limit at clock
+cells is 1.6%. The table below shares both between the levels.
+
+=========================================== ========== ====== ====== ==========
+Limit at virus power                        Partition  Top    Total  At 1.25x
+=========================================== ========== ====== ====== ==========
+Every cell, each rail                       0.6%       1.8%   2.4%   3.0%
+Every clock buffer and clock gate, each rail 0.3%      1.3%   1.6%   2.0%
+=========================================== ========== ====== ====== ==========
+
+6 Test
+======
+
+Every flop is a scan flop. A partition has eight chains stitched by
+location, ``scan_in[7:0]`` to ``scan_out[7:0]``, and the top has eight,
+each running through the top's own flops and then the chain of the same
+number in each engine, with a lockup latch where a chain crosses between
+levels.
+
+The self-test of each engine runs a march C- over its ``4 + FAN_IN`` SRAMs
+in parallel. The march has ten operations per word, and the single-port
+block stores take a read and a write in separate cycles, so a test of 128
+words takes about 1,300 cycles.
+
+7 Sizing
+========
+
+``FAN_IN`` sets the lane count and the macro count (``4 + FAN_IN`` per
+engine). The first synthesis at 8 is counted, and ``FAN_IN`` is then set
+within 4 to 10 to come nearest 47,000 cells per partition.

@@ -1,0 +1,25 @@
+..
+   ============================================================
+   index.rst
+   Table of layout and sign-off runs
+   ============================================================
+
+==============================
+Merge Engine Cluster: Runs
+==============================
+
+1 Table
+=======
+
+Every run that decided something is listed below with its record. Timing
+is setup at the slow corner (SS, 0.63 V, 100 C) with scan flops, 5% derates
+and 25 ps uncertainty. Placement figures use ideal clocks and wires
+estimated from placement. A dash means the stage was not reached.
+
+===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
+Run   Level            Stage        WNS, ps   TNS, ns    Hold, ps Overflow  DRC   Area, um2   Record
+===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
+R001  merge_engine     synthesis    -208      -343       --       --        --    19,636      r001_trial_synthesis.rst
+R002  merge_engine     placement    -327      -198       --       --        --    16,534      r002_first_placement.rst
+R002  merge_top        placement    -860      -740       --       --        --    --          r002_first_placement.rst
+===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
