@@ -185,9 +185,10 @@ a queue of ``JOB_DEPTH`` output descriptors. A run descriptor is taken when
 the queue of the lane that it names has room, and an output descriptor when
 the output queue has room. ``desc_ready`` is low in every other cycle. A
 lane's entry is freed when the lane starts that run, and an output entry
-when the job's result is reported. The output descriptor closes the job.
-The engine can therefore hold ``JOB_DEPTH`` jobs, and the dispatcher never
-sends more.
+when the encoder takes the job's output start, which happens when the job's
+first merged key or its end reaches the encoder. The output descriptor
+closes the job. The dispatcher never sends an engine more than
+``JOB_DEPTH`` jobs that have not reported their result.
 
 3.3 Read port
 -------------

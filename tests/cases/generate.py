@@ -278,7 +278,7 @@ def virus_runs(rng, low, high):
 
 def virus():
     case = Case("virus", 104)
-    case.add_job(virus_runs(case.rng, 2380 * LANE_SCALE, 2420 * LANE_SCALE))
+    case.add_job(virus_runs(case.rng, 2060 * LANE_SCALE, 2100 * LANE_SCALE))
     return case
 
 
