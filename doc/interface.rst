@@ -133,8 +133,9 @@ Software must place every run so that these reads are harmless.
 3.1 Ports
 ---------
 
-Every input of the partition is registered at the pin, and every output
-comes from a register. The table below lists the ports.
+Every input of the partition is captured by a register beside its pin, and
+every output comes from a register. A ready input also selects the next
+value of its port's output register. The table below lists the ports.
 
 ================= ===== ===== ===========================================
 Port              Dir   Width Function
@@ -205,9 +206,10 @@ by its tag and beat bit. A beat whose tag names no outstanding request is a
 protocol error and its effect is undefined.
 
 The engine keeps at most 32 beats (16 requests) in flight, counted from the
-request until the beat has been written into the lane buffer. It stages up
-to 32 beats, so ``rd_rsp_ready`` is high in every cycle outside reset, and a
-channel is never held by the engine.
+request until the beat leaves the staging buffer for the lane buffer. It
+stages up to 32 beats, so ``rd_rsp_ready`` is high in every cycle outside
+reset, and a channel is never held by the engine. It issues at most one
+request every two cycles, which matches the two beats of each answer.
 
 After a run's last block, the lane waits until every request of that run has
 been answered before it starts the lane's next run. Responses to the

@@ -4,18 +4,21 @@
 // ============================================================
 
 module skid_buffer #(
-  parameter int WIDTH = 64
+  parameter int WIDTH        = 64,
+  parameter int READY_COPIES = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [WIDTH-1:0] in_data,
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic [WIDTH-1:0]        in_data,
 
-  output logic             out_valid,
-  input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic                    out_valid,
+  input  logic                    out_ready,
+  output logic [WIDTH-1:0]        out_data,
+
+  output logic [READY_COPIES-1:0] ready_copy
 );
 
   logic             main_valid;
@@ -62,6 +65,20 @@ module skid_buffer #(
     end
   end
 
+  // Extra copies of the ready flop, for a source with a wide fan-out
+  generate
+    if (READY_COPIES == 1) begin : g_one_ready
+      assign ready_copy = ready_q;
+    end else begin : g_ready_copies
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          ready_copy <= '0;
+        else
+          ready_copy <= {READY_COPIES{!skid_valid_next}};
+      end
+    end
+  endgenerate
+
   // ------------------------------------------------------------
   // Data
   // ------------------------------------------------------------
@@ -73,7 +90,8 @@ module skid_buffer #(
         main_data <= in_data;
       end
     end
-    if (!main_free && take) begin
+    // Loaded on every take, so that out_ready only reaches main_data
+    if (take) begin
       skid_data <= in_data;
     end
   end

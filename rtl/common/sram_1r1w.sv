@@ -122,6 +122,11 @@ module sram_1r1w #(
   // Read and expect follow the data through the macro and the pin register
   logic [1:0] check_q;
   logic [1:0] expect_q;
+  logic       rdata_all_ones;
+  logic       rdata_any_one;
+
+  assign rdata_all_ones = &rdata_q;
+  assign rdata_any_one  = |rdata_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,7 +134,7 @@ module sram_1r1w #(
       bist_error <= 1'b0;
     end else begin
       check_q    <= {check_q[0], bist_en & bist_ren & bist_in_range};
-      bist_error <= check_q[1] & (rdata_q != {WIDTH{expect_q[1]}});
+      bist_error <= check_q[1] & (expect_q[1] ? !rdata_all_ones : rdata_any_one);
     end
   end
 

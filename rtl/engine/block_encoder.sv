@@ -13,6 +13,8 @@ module block_encoder #(
   output logic          in_ready,
   input  logic          in_end,
   input  logic [63:0]   in_key,
+  output logic          ready_end,
+  output logic          ready_key,
 
   input  logic          out_desc_valid,
   output logic          out_desc_ready,
@@ -102,7 +104,11 @@ module block_encoder #(
                   : block_none ? !store_busy[next_store]
                   : 1'b1;
   assign end_ok   = !task_valid;
-  assign in_ready = (job_open | out_desc_valid) & (in_end ? end_ok : key_ok);
+  // The two readiness terms are also outputs, so that the stage ahead can
+  // select with its own end bit instead of waiting for in_ready
+  assign ready_end = (job_open | out_desc_valid) & end_ok;
+  assign ready_key = (job_open | out_desc_valid) & key_ok;
+  assign in_ready  = in_end ? ready_end : ready_key;
 
   assign accept         = in_valid & in_ready;
   assign accept_key     = accept & !in_end;
@@ -184,8 +190,42 @@ module block_encoder #(
     end
   end
 
+  // The difference is written as a parallel prefix adder, because
+  // synthesis otherwise builds ripple segments that miss after placement.
+  function automatic logic [63:0] difference(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] generate_bit;
+    logic [63:0] propagate_bit;
+    logic [63:0] group_generate;
+    logic [63:0] group_propagate;
+    logic [63:0] next_generate;
+    logic [63:0] next_propagate;
+    logic [63:0] carry;
+    generate_bit  = a & ~b;
+    propagate_bit = a ^ ~b;
+    // The carry into bit 0 is 1, for the two's complement of b
+    group_generate    = generate_bit;
+    group_generate[0] = generate_bit[0] | propagate_bit[0];
+    group_propagate   = propagate_bit;
+    for (int d = 1; d < 64; d = d * 2) begin
+      next_generate  = group_generate;
+      next_propagate = group_propagate;
+      for (int i = d; i < 64; i++) begin
+        next_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - d]);
+        next_propagate[i] = group_propagate[i] & group_propagate[i - d];
+      end
+      group_generate  = next_generate;
+      group_propagate = next_propagate;
+    end
+    carry = {group_generate[62:0], 1'b1};
+    return propagate_bit ^ carry;
+  endfunction
+
+  logic [63:0] delta_next;
+
+  assign delta_next = difference(in_key, prev_key);
+
   always_ff @(posedge clk) begin
-    delta_value      <= in_key - prev_key;
+    delta_value      <= delta_next;
     delta_index      <= block_count[6:0];
     delta_store      <= block_store;
     delta_last_index <= close_full ? 7'd127 : 7'(block_count - 8'd1);
@@ -212,13 +252,16 @@ module block_encoder #(
     end
   end
 
+  // A block closes only while the task register is empty, so its fields
+  // follow the ingest state until then and the late accept stays out of
+  // their enables.
   always_ff @(posedge clk) begin
-    if (close_full || close_end || close_empty) begin
-      task_empty      <= close_empty;
+    if (!task_valid) begin
+      task_empty      <= in_end & block_none;
       task_store      <= block_store;
-      task_last_index <= close_full ? 7'd127 : 7'(block_count - 8'd1);
+      task_last_index <= (block_full & !in_end) ? 7'd127 : 7'(block_count - 8'd1);
       task_first_key  <= first_key;
-      task_last       <= close_end;
+      task_last       <= in_end & !block_none;
       task_job_first  <= block_job_first;
       task_start      <= item_start;
       task_tag        <= item_tag;

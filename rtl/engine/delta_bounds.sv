@@ -40,6 +40,25 @@ module delta_bounds (
   endfunction
 
   // ------------------------------------------------------------
+  // Unsigned less-than of two 64-bit values
+  // ------------------------------------------------------------
+  // Written as byte compares joined by a prefix, to give synthesis a
+  // shallow comparator instead of a subtractor.
+  function automatic logic less_than(input logic [63:0] a, input logic [63:0] b);
+    logic [7:0] byte_less;
+    logic [7:0] byte_equal;
+    logic       less;
+    for (int k = 0; k < 8; k++) begin
+      byte_less[k]  = (a[8*k +: 8] < b[8*k +: 8]);
+      byte_equal[k] = (a[8*k +: 8] == b[8*k +: 8]);
+    end
+    less = 1'b0;
+    for (int k = 0; k < 8; k++)
+      less = byte_less[k] | (byte_equal[k] & less);
+    return less;
+  endfunction
+
+  // ------------------------------------------------------------
   // Slot and event decode
   // ------------------------------------------------------------
   // Each extreme is kept in two slots that take alternate deltas, and each
@@ -91,8 +110,8 @@ module delta_bounds (
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      min_select[s] = min_capture | !min_have[s] | (in_delta < min_value[s]);
-      max_select[s] = max_capture | group_start | !max_have[s] | (in_delta > max_value[s]);
+      min_select[s] = min_capture | !min_have[s] | less_than(in_delta, min_value[s]);
+      max_select[s] = max_capture | group_start | !max_have[s] | less_than(max_value[s], in_delta);
     end
   end
 

@@ -79,7 +79,8 @@ module engine_control (
     if (main_free) begin
       main_data <= skid_valid ? skid_data : {desc_last, desc_data};
     end
-    if (!main_free && take) begin
+    // Loaded on every take, so that the fetcher's ready only reaches main_data
+    if (take) begin
       skid_data <= {desc_last, desc_data};
     end
   end
@@ -93,15 +94,42 @@ module engine_control (
   // ------------------------------------------------------------
   logic       job_partial;
   logic [5:0] jobs_held;
+  logic [5:0] jobs_held_up;
+  logic [5:0] jobs_held_down;
+  logic       held_some;
+  logic       held_more;
+  logic       job_closed;
   logic       job_partial_next;
   logic [5:0] jobs_held_next;
+  logic       held_next;
+
+  // The port handshakes arrive late in the cycle, so the counts are formed
+  // from the registers alone and the handshakes only select.
+  assign jobs_held_up   = jobs_held + 6'd1;
+  assign jobs_held_down = jobs_held - 6'd1;
+  assign held_some      = (jobs_held != 6'd0);
+  assign held_more      = (jobs_held > 6'd1);
+  assign job_closed     = take & desc_last;
 
   always_comb begin
     job_partial_next = job_partial;
     if (take) begin
       job_partial_next = !desc_last;
     end
-    jobs_held_next = jobs_held + 6'(take & desc_last) - 6'(result_taken);
+    case ({job_closed, result_taken})
+      2'b10: begin
+        jobs_held_next = jobs_held_up;
+        held_next      = 1'b1;
+      end
+      2'b01: begin
+        jobs_held_next = jobs_held_down;
+        held_next      = held_more;
+      end
+      default: begin
+        jobs_held_next = jobs_held;
+        held_next      = held_some;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -112,7 +140,7 @@ module engine_control (
     end else begin
       job_partial <= job_partial_next;
       jobs_held   <= jobs_held_next;
-      ctl_busy    <= job_partial_next | (jobs_held_next != 6'd0);
+      ctl_busy    <= job_partial_next | held_next;
     end
   end
 

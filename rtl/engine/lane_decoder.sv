@@ -46,6 +46,7 @@ module lane_decoder (
   // Declarations
   // ------------------------------------------------------------
   logic                  advance;
+  logic [3:0]            advance_copy;
 
   logic [3:0]            empty_runs;
   logic                  run_pending;
@@ -399,8 +400,8 @@ module lane_decoder (
     end
   end
 
-  assign issue_key = advance & run_active & !end_due & words_ok;
-  assign issue_end = advance & (end_due | (!run_active & (empty_runs != 4'd0)));
+  assign issue_key = advance_copy[0] & run_active & !end_due & words_ok;
+  assign issue_end = advance_copy[0] & (end_due | (!run_active & (empty_runs != 4'd0)));
   assign promote   = issue_key & first_key;
 
   // Word crossings and leftover words
@@ -459,7 +460,7 @@ module lane_decoder (
       x_valid <= 1'b0;
       a_valid <= 1'b0;
       k_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (advance_copy[0]) begin
       x_valid <= issue_key | issue_end;
       a_valid <= x_valid;
       k_valid <= a_valid;
@@ -469,14 +470,42 @@ module lane_decoder (
   // ------------------------------------------------------------
   // Field, group delta and running sum
   // ------------------------------------------------------------
+  // The group delta is a carry select over 16-bit segments, and the flag
+  // that adds the minimum has a copy for each segment.
+  logic [3:0]       x_add_min;
+  logic [3:0][15:0] min_term;
+  logic [3:0][16:0] segment_plain;
+  logic [3:0][16:0] segment_carry_in;
+  logic [3:0]       segment_carry;
+  logic [63:0]      delta_next;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      min_term[g]         = x_add_min[g] ? cur_min[16*g +: 16] : 16'd0;
+      segment_plain[g]    = {1'b0, x_field[16*g +: 16]} + {1'b0, min_term[g]};
+      segment_carry_in[g] = {1'b0, x_field[16*g +: 16]} + {1'b0, min_term[g]} + 17'd1;
+    end
+  end
+
+  assign segment_carry[0] = 1'b0;
+  assign segment_carry[1] = segment_plain[0][16];
+  assign segment_carry[2] = segment_carry[1] ? segment_carry_in[1][16] : segment_plain[1][16];
+  assign segment_carry[3] = segment_carry[2] ? segment_carry_in[2][16] : segment_plain[2][16];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++)
+      delta_next[16*g +: 16] = segment_carry[g] ? segment_carry_in[g][15:0] : segment_plain[g][15:0];
+  end
+
   // The group delta adds the current block's minimum one stage after the
   // field. The current registers change only when a key 0 issues, which
   // is never earlier than the cycle in which this stage moves on, so the
   // minimum still belongs to the field's block. Restarts and end items
   // add no minimum.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance_copy[1]) begin
       x_restart <= first_key | zero_item;
+      x_add_min <= {4{!(first_key | zero_item)}};
       x_end     <= zero_item;
       if (zero_item) begin
         x_field <= '0;
@@ -485,13 +514,17 @@ module lane_decoder (
       end else begin
         x_field <= queue_field;
       end
+    end
 
-      // Group delta
+    // Group delta
+    if (advance_copy[2]) begin
       a_restart <= x_restart;
       a_end     <= x_end;
-      a_delta   <= x_field + (x_restart ? 64'd0 : cur_min);
+      a_delta   <= delta_next;
+    end
 
-      // Running sum
+    // Running sum
+    if (advance_copy[3]) begin
       k_end     <= a_end;
       if (a_valid) begin
         key <= a_restart ? a_delta : key + a_delta;
@@ -502,17 +535,20 @@ module lane_decoder (
   // ------------------------------------------------------------
   // Output buffer
   // ------------------------------------------------------------
+  // The stage's ready is copied four times to split the pipeline enables
   stream_stage #(
-    .WIDTH (65)
+    .WIDTH        (65),
+    .READY_COPIES (4)
   ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (k_valid),
-    .in_ready  (advance),
-    .in_data   ({k_end, key}),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  ({out_end, out_key})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (k_valid),
+    .in_ready   (advance),
+    .in_data    ({k_end, key}),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   ({out_end, out_key}),
+    .ready_copy (advance_copy)
   );
 
 endmodule

@@ -55,18 +55,38 @@ module merge_engine #(
   // ============================================================
   // Reset and level inputs
   // ============================================================
-  logic [1:0] reset_pipe;
-  logic       reset_n;
-  logic       bist_start_q;
+  logic [1:0]        reset_pipe;
+  logic              reset_control_n;
+  logic              reset_bist_n;
+  logic              reset_fetcher_n;
+  logic [4:0]        reset_slice_n;
+  logic [FAN_IN-1:0] reset_buffer_n;
+  logic [FAN_IN-1:0] reset_decoder_n;
+  logic              reset_tree_n;
+  logic [2:0]        reset_stage_n;
+  logic              reset_encoder_n;
+  logic              bist_start_q;
 
   always_ff @(posedge clk) begin
     reset_pipe <= {reset_pipe[0], rst_n};
   end
 
-  assign reset_n = reset_pipe[1];
+  // Every unit gets its own last reset register, all at the same depth, so
+  // that no single net reaches every resettable flop.
+  always_ff @(posedge clk) begin
+    reset_control_n <= reset_pipe[1];
+    reset_bist_n    <= reset_pipe[1];
+    reset_fetcher_n <= reset_pipe[1];
+    reset_slice_n   <= {5{reset_pipe[1]}};
+    reset_buffer_n  <= {FAN_IN{reset_pipe[1]}};
+    reset_decoder_n <= {FAN_IN{reset_pipe[1]}};
+    reset_tree_n    <= reset_pipe[1];
+    reset_stage_n   <= {3{reset_pipe[1]}};
+    reset_encoder_n <= reset_pipe[1];
+  end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_control_n) begin
       bist_start_q <= 1'b0;
     end else begin
       bist_start_q <= bist_start;
@@ -92,7 +112,7 @@ module merge_engine #(
     .FAN_IN (FAN_IN)
   ) u_bist (
     .clk         (clk),
-    .rst_n       (reset_n),
+    .rst_n       (reset_bist_n),
     .start       (bist_go),
     .bist_error  (bist_error),
     .bist_en     (bist_en),
@@ -107,6 +127,34 @@ module merge_engine #(
     .fail_macro  (bist_fail_macro)
   );
 
+  // The bus is registered once more for each group of macros, because the
+  // controller is placed far from most of them. The controller's drain
+  // still covers the compare, which now ends one cycle before the finish.
+  logic [FAN_IN+1:0]      copy_en;
+  logic [FAN_IN+1:0]      copy_wen;
+  logic [FAN_IN+1:0]      copy_ren;
+  logic [FAN_IN+1:0][6:0] copy_addr;
+  logic [FAN_IN+1:0]      copy_data;
+  logic [FAN_IN+1:0]      copy_expect;
+
+  always_ff @(posedge clk) begin
+    if (!reset_bist_n) begin
+      copy_en  <= '0;
+      copy_wen <= '0;
+      copy_ren <= '0;
+    end else begin
+      copy_en  <= {(FAN_IN + 2){bist_en}};
+      copy_wen <= {(FAN_IN + 2){bist_wen}};
+      copy_ren <= {(FAN_IN + 2){bist_ren}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_addr   <= {(FAN_IN + 2){bist_addr}};
+    copy_data   <= {(FAN_IN + 2){bist_data}};
+    copy_expect <= {(FAN_IN + 2){bist_expect}};
+  end
+
   // ============================================================
   // Control and descriptor port
   // ============================================================
@@ -117,7 +165,7 @@ module merge_engine #(
 
   engine_control u_control (
     .clk              (clk),
-    .rst_n            (reset_n),
+    .rst_n            (reset_control_n),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_last        (desc_last),
@@ -145,7 +193,7 @@ module merge_engine #(
     .WIDTH (42)
   ) u_rd_req_slice (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (reset_slice_n[0]),
     .in_valid  (fetch_rd_req_valid),
     .in_ready  (fetch_rd_req_ready),
     .in_data   ({fetch_rd_req_tag, fetch_rd_req_addr}),
@@ -160,18 +208,23 @@ module merge_engine #(
   logic [7:0]   fetch_rd_rsp_tag;
   logic         fetch_rd_rsp_beat;
 
-  skid_buffer #(
-    .WIDTH (265)
-  ) u_rd_rsp_slice (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .in_valid  (rd_rsp_valid),
-    .in_ready  (rd_rsp_ready),
-    .in_data   ({rd_rsp_beat, rd_rsp_tag, rd_rsp_data}),
-    .out_valid (fetch_rd_rsp_valid),
-    .out_ready (fetch_rd_rsp_ready),
-    .out_data  ({fetch_rd_rsp_beat, fetch_rd_rsp_tag, fetch_rd_rsp_data})
-  );
+  // The fetcher takes a beat in every cycle outside reset, so the response
+  // slice is a plain register and its ready comes from the fetcher.
+  assign rd_rsp_ready = fetch_rd_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_slice_n[1]) begin
+      fetch_rd_rsp_valid <= 1'b0;
+    end else begin
+      fetch_rd_rsp_valid <= rd_rsp_valid & rd_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_rd_rsp_beat <= rd_rsp_beat;
+    fetch_rd_rsp_tag  <= rd_rsp_tag;
+    fetch_rd_rsp_data <= rd_rsp_data;
+  end
 
   // ============================================================
   // Run fetcher
@@ -198,7 +251,7 @@ module merge_engine #(
     .FAN_IN (FAN_IN)
   ) u_fetcher (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (reset_fetcher_n),
     .desc_valid     (fetch_desc_valid),
     .desc_ready     (fetch_desc_ready),
     .desc_last      (fetch_desc_last),
@@ -224,12 +277,12 @@ module merge_engine #(
     .slot_arrived   (slot_arrived),
     .slot_release   (slot_release),
     .run_done       (run_done),
-    .bist_en        (bist_en),
-    .bist_wen       (bist_wen),
-    .bist_ren       (bist_ren),
-    .bist_addr      (bist_addr),
-    .bist_data      (bist_data),
-    .bist_expect    (bist_expect),
+    .bist_en        (copy_en[0]),
+    .bist_wen       (copy_wen[0]),
+    .bist_ren       (copy_ren[0]),
+    .bist_addr      (copy_addr[0]),
+    .bist_data      (copy_data[0]),
+    .bist_expect    (copy_expect[0]),
     .bist_error     (bist_error[0])
   );
 
@@ -249,25 +302,25 @@ module merge_engine #(
         .INDEX (1 + lane)
       ) u_buffer (
         .clk         (clk),
-        .rst_n       (reset_n),
+        .rst_n       (reset_buffer_n[lane]),
         .wen         (buf_wen[lane]),
         .waddr       (buf_waddr[lane]),
         .wdata       (buf_wdata[lane]),
         .ren         (buf_ren[lane]),
         .raddr       (buf_raddr[lane]),
         .rdata       (buf_rdata[lane]),
-        .bist_en     (bist_en),
-        .bist_wen    (bist_wen),
-        .bist_ren    (bist_ren),
-        .bist_addr   (bist_addr),
-        .bist_data   (bist_data),
-        .bist_expect (bist_expect),
+        .bist_en     (copy_en[1 + lane]),
+        .bist_wen    (copy_wen[1 + lane]),
+        .bist_ren    (copy_ren[1 + lane]),
+        .bist_addr   (copy_addr[1 + lane]),
+        .bist_data   (copy_data[1 + lane]),
+        .bist_expect (copy_expect[1 + lane]),
         .bist_error  (bist_error[1 + lane])
       );
 
       lane_decoder u_decoder (
         .clk          (clk),
-        .rst_n        (reset_n),
+        .rst_n        (reset_decoder_n[lane]),
         .run_start    (run_start[lane]),
         .run_empty    (run_empty[lane]),
         .slot_arrived (slot_arrived[lane]),
@@ -296,7 +349,7 @@ module merge_engine #(
     .FAN_IN (FAN_IN)
   ) u_tree (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (reset_tree_n),
     .in_valid  (lane_valid),
     .in_ready  (lane_ready),
     .in_end    (lane_end),
@@ -322,7 +375,7 @@ module merge_engine #(
         .WIDTH (65)
       ) u_stage (
         .clk       (clk),
-        .rst_n     (reset_n),
+        .rst_n     (reset_stage_n[stage]),
         .in_valid  (stage_valid[stage]),
         .in_ready  (stage_ready[stage]),
         .in_data   (stage_data[stage]),
@@ -336,6 +389,15 @@ module merge_engine #(
   // ============================================================
   // Block encoder
   // ============================================================
+  // The last root stage forms the encoder's ready from its own end bit and
+  // the encoder's two readiness terms. This equals the encoder's in_ready
+  // and keeps the end bit from making a round trip to the encoder.
+  logic encoder_ready;
+  logic encoder_ready_end;
+  logic encoder_ready_key;
+
+  assign stage_ready[3] = stage_data[3][64] ? encoder_ready_end : encoder_ready_key;
+
   logic         enc_wr_req_valid;
   logic         enc_wr_req_ready;
   logic [33:0]  enc_wr_req_addr;
@@ -353,11 +415,13 @@ module merge_engine #(
     .FAN_IN (FAN_IN)
   ) u_encoder (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (reset_encoder_n),
     .in_valid       (stage_valid[3]),
-    .in_ready       (stage_ready[3]),
+    .in_ready       (encoder_ready),
     .in_end         (stage_data[3][64]),
     .in_key         (stage_data[3][63:0]),
+    .ready_end      (encoder_ready_end),
+    .ready_key      (encoder_ready_key),
     .out_desc_valid (out_desc_valid),
     .out_desc_ready (out_desc_ready),
     .out_desc_start (out_desc_start),
@@ -374,12 +438,12 @@ module merge_engine #(
     .done_tag       (enc_done_tag),
     .done_len       (enc_done_len),
     .done_keys      (enc_done_keys),
-    .bist_en        (bist_en),
-    .bist_wen       (bist_wen),
-    .bist_ren       (bist_ren),
-    .bist_addr      (bist_addr),
-    .bist_data      (bist_data),
-    .bist_expect    (bist_expect),
+    .bist_en        (copy_en[FAN_IN + 1]),
+    .bist_wen       (copy_wen[FAN_IN + 1]),
+    .bist_ren       (copy_ren[FAN_IN + 1]),
+    .bist_addr      (copy_addr[FAN_IN + 1]),
+    .bist_data      (copy_data[FAN_IN + 1]),
+    .bist_expect    (copy_expect[FAN_IN + 1]),
     .bist_error     (bist_error[3+FAN_IN:1+FAN_IN])
   );
 
@@ -390,7 +454,7 @@ module merge_engine #(
     .WIDTH (291)
   ) u_wr_req_slice (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (reset_slice_n[2]),
     .in_valid  (enc_wr_req_valid),
     .in_ready  (enc_wr_req_ready),
     .in_data   ({enc_wr_req_last, enc_wr_req_addr, enc_wr_req_data}),
@@ -405,7 +469,7 @@ module merge_engine #(
     .WIDTH (1)
   ) u_wr_rsp_slice (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (reset_slice_n[3]),
     .in_valid  (wr_rsp_valid),
     .in_ready  (wr_rsp_ready),
     .in_data   (1'b0),
@@ -418,7 +482,7 @@ module merge_engine #(
     .WIDTH (81)
   ) u_done_slice (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (reset_slice_n[4]),
     .in_valid  (enc_done_valid),
     .in_ready  (enc_done_ready),
     .in_data   ({enc_done_tag, enc_done_len, enc_done_keys}),

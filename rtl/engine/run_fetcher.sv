@@ -76,18 +76,23 @@ module run_fetcher #(
   assign desc_lane_ok    = (desc_lane < 4'(FAN_IN));
   assign desc_lane_index = LANE_W'(desc_lane);
 
+  // Room in each queue is kept in flops, because the descriptor arrives
+  // late from the control slice
+  logic [FAN_IN-1:0] lane_room;
+  logic              out_room;
+
   always_comb begin
     run_room = 1'b0;
     for (int l = 0; l < FAN_IN; l++) begin
       if (desc_lane == 4'(l))
-        run_room = (queue_count[l] != CNT_W'(JOB_DEPTH));
+        run_room = lane_room[l];
     end
   end
 
   // A run descriptor naming no lane is dropped rather than left to block the port
-  assign desc_ready = desc_last ? (out_count != CNT_W'(JOB_DEPTH)) : (run_room || !desc_lane_ok);
+  assign desc_ready = desc_last ? out_room : (run_room || !desc_lane_ok);
   assign take_run   = desc_valid && !desc_last && desc_lane_ok && run_room;
-  assign take_out   = desc_valid && desc_last && (out_count != CNT_W'(JOB_DEPTH));
+  assign take_out   = desc_valid && desc_last && out_room;
 
   // ----------------------------------------------------------
   // Output descriptor FIFO
@@ -98,7 +103,13 @@ module run_fetcher #(
   logic [PTR_W-1:0] out_rd_ptr;
   logic             out_pop;
 
-  assign out_desc_valid = (out_count != '0);
+  logic             out_filled;
+  logic [CNT_W-1:0] out_count_next;
+
+  // The valid is its own flop, because it reaches the encoder's ready and
+  // through it the last root stage.
+  assign out_desc_valid = out_filled;
+  assign out_count_next = out_count + CNT_W'(take_out) - CNT_W'(out_pop);
   assign out_desc_start = out_start[out_rd_ptr];
   assign out_desc_tag   = out_tag[out_rd_ptr];
   assign out_pop        = out_desc_valid && out_desc_ready;
@@ -108,12 +119,16 @@ module run_fetcher #(
       out_wr_ptr <= '0;
       out_rd_ptr <= '0;
       out_count  <= '0;
+      out_filled <= 1'b0;
+      out_room   <= 1'b1;
     end else begin
       if (take_out)
         out_wr_ptr <= (out_wr_ptr == PTR_W'(JOB_DEPTH - 1)) ? '0 : out_wr_ptr + 1'b1;
       if (out_pop)
         out_rd_ptr <= (out_rd_ptr == PTR_W'(JOB_DEPTH - 1)) ? '0 : out_rd_ptr + 1'b1;
-      out_count <= out_count + CNT_W'(take_out) - CNT_W'(out_pop);
+      out_count  <= out_count_next;
+      out_filled <= (out_count_next != '0);
+      out_room   <= (out_count_next != CNT_W'(JOB_DEPTH));
     end
   end
 
@@ -157,20 +172,51 @@ module run_fetcher #(
   logic              load_go;
   logic [LANE_W-1:0] load_lane;
 
+  // The lane to load is picked a cycle ahead and held one-hot. The lane
+  // picked in a cycle is masked, because its state shows the load only a
+  // cycle later.
+  logic [FAN_IN-1:0] load_pick;
+  logic [FAN_IN-1:0] load_pick_next;
+  logic [FAN_IN-1:0] load_candidate;
+
   always_comb begin
-    load_go   = 1'b0;
-    load_lane = '0;
+    load_pick_next = '0;
     for (int l = FAN_IN - 1; l >= 0; l--) begin
-      load_want[l] = !lane_active[l] && !lane_loading[l] &&
-                     lane_pending[l] == 6'd0 && queue_filled[l] != '0;
-      if (load_want[l]) begin
-        load_go   = 1'b1;
+      load_want[l]      = !lane_active[l] && !lane_loading[l] &&
+                          lane_pending[l] == 6'd0 && queue_filled[l] != '0;
+      load_candidate[l] = load_want[l] && !load_pick[l];
+    end
+    for (int l = FAN_IN - 1; l >= 0; l--) begin
+      if (load_candidate[l])
+        load_pick_next = FAN_IN'(1) << l;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      load_pick <= '0;
+    else
+      load_pick <= load_pick_next;
+  end
+
+  always_comb begin
+    load_go   = (load_pick != '0);
+    load_lane = '0;
+    for (int l = 0; l < FAN_IN; l++) begin
+      if (load_pick[l])
         load_lane = LANE_W'(l);
-      end
     end
   end
 
   logic              queue_ren;
+  logic [4:0]        queue_raddr_next;
+
+  always_comb begin
+    queue_raddr_next = '0;
+    for (int l = 0; l < FAN_IN; l++)
+      queue_raddr_next = queue_raddr_next | (load_pick[l] ? 5'(l * JOB_DEPTH) + 5'(queue_rd_ptr[l]) : 5'd0);
+  end
+
   logic [4:0]        queue_raddr;
   logic [45:0]       queue_rdata;
   logic [2:0]        load_stage;
@@ -187,7 +233,7 @@ module run_fetcher #(
   end
 
   always_ff @(posedge clk) begin
-    queue_raddr    <= 5'(load_lane * JOB_DEPTH) + 5'(queue_rd_ptr[load_lane]);
+    queue_raddr    <= queue_raddr_next;
     load_lane_q[0] <= load_lane;
     load_lane_q[1] <= load_lane_q[0];
     load_lane_q[2] <= load_lane_q[1];
@@ -222,9 +268,30 @@ module run_fetcher #(
   logic [LANE_W-1:0] start_lane;
   logic              start_empty;
 
+  // The run start and the issue are held one-hot, with copies for the slot
+  // registers, the arrival bits and the unit address, to split their fan-out.
+  logic [FAN_IN-1:0] start_hot;
+  logic [FAN_IN-1:0] start_slot;
+  logic [FAN_IN-1:0] start_seen;
+  logic [FAN_IN-1:0] start_unit;
+
   assign start_go    = load_stage[2];
   assign start_lane  = load_lane_q[2];
   assign start_empty = queue_rdata[34];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_hot  <= '0;
+      start_slot <= '0;
+      start_seen <= '0;
+      start_unit <= '0;
+    end else begin
+      start_hot  <= {FAN_IN{load_stage[1]}} & (FAN_IN'(1) << load_lane_q[1]);
+      start_slot <= {FAN_IN{load_stage[1]}} & (FAN_IN'(1) << load_lane_q[1]);
+      start_seen <= {FAN_IN{load_stage[1]}} & (FAN_IN'(1) << load_lane_q[1]);
+      start_unit <= {FAN_IN{load_stage[1]}} & (FAN_IN'(1) << load_lane_q[1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,12 +325,20 @@ module run_fetcher #(
   logic [FAN_IN-1:0]       after_grant;
   logic [5:0]              in_flight;
   logic                    issue_open;
+  logic                    grant_go;
   logic                    issue_go;
+  logic                    issue_load;
+  logic [FAN_IN-1:0]       issue_lane_hot;
+  logic [FAN_IN-1:0]       issue_slot_hot;
+  logic [FAN_IN-1:0]       issue_unit_hot;
   logic [3:0]              issue_lane;
   logic [33:0]             issue_unit;
   logic [3:0]              issue_slot;
 
-  assign issue_open = (!rd_req_valid || rd_req_ready) && (in_flight <= ISSUE_LIMIT);
+  // The grant is registered and the lane state moves one cycle later. The
+  // arbiter sits out that cycle, so it never grants from stale slot counts.
+  // issue_load is a copy of issue_go for the request register enables.
+  assign issue_open = (!rd_req_valid || rd_req_ready) && (in_flight <= ISSUE_LIMIT) && !issue_go;
 
   // One-hot grant, lanes after the last winner first. Both priority
   // encoders run side by side, and the select comes last.
@@ -277,34 +352,54 @@ module run_fetcher #(
     issue_grant = (issue_pick != '0) ? grant_after : grant_any;
     for (int l = 0; l < FAN_IN; l++)
       after_grant[l] = ((issue_grant & FAN_IN'((1 << l) - 1)) != '0);
-    issue_go = issue_open && (issue_want != '0);
-
-    issue_lane = '0;
-    issue_unit = '0;
-    issue_slot = '0;
-    for (int l = 0; l < FAN_IN; l++) begin
-      issue_lane = issue_lane | (issue_grant[l] ? 4'(l) : 4'd0);
-      issue_unit = issue_unit | (issue_grant[l] ? next_unit[l] : 34'd0);
-      issue_slot = issue_slot | (issue_grant[l] ? next_slot[l] : 4'd0);
-    end
+    grant_go = issue_open && (issue_want != '0);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_req_valid <= 1'b0;
-      after_last   <= '0;
+      issue_go       <= 1'b0;
+      issue_load     <= 1'b0;
+      issue_lane_hot <= '0;
+      issue_slot_hot <= '0;
+      issue_unit_hot <= '0;
+      after_last     <= '0;
     end else begin
-      if (issue_go) begin
+      issue_go       <= grant_go;
+      issue_load     <= grant_go;
+      issue_lane_hot <= grant_go ? issue_grant : '0;
+      issue_slot_hot <= grant_go ? issue_grant : '0;
+      issue_unit_hot <= grant_go ? issue_grant : '0;
+      if (grant_go)
+        after_last <= after_grant;
+    end
+  end
+
+  always_comb begin
+    issue_lane = '0;
+    issue_unit = '0;
+    issue_slot = '0;
+    for (int l = 0; l < FAN_IN; l++) begin
+      issue_lane = issue_lane | (issue_lane_hot[l] ? 4'(l) : 4'd0);
+      issue_unit = issue_unit | (issue_lane_hot[l] ? next_unit[l] : 34'd0);
+      issue_slot = issue_slot | (issue_lane_hot[l] ? next_slot[l] : 4'd0);
+    end
+  end
+
+  // The request register is known to be free in the issue cycle, because
+  // the grant needed it empty or taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req_valid <= 1'b0;
+    end else begin
+      if (issue_go)
         rd_req_valid <= 1'b1;
-        after_last   <= after_grant;
-      end else if (rd_req_ready) begin
+      else if (rd_req_ready)
         rd_req_valid <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_go) begin
+    if (issue_load) begin
       rd_req_addr <= issue_unit;
       rd_req_tag  <= {issue_lane, issue_slot};
     end
@@ -314,24 +409,54 @@ module run_fetcher #(
   // Response staging and lane buffer writes
   // ----------------------------------------------------------
   logic [FAN_IN-1:0] retire;
+  logic [FAN_IN-1:0] staging_active;
+
+  // A copy of lane_active for the staging, which is placed apart from the arbiter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging_active <= '0;
+    end else begin
+      for (int l = 0; l < FAN_IN; l++) begin
+        if (start_here[l])
+          staging_active[l] <= !start_empty;
+        else if (run_done[l])
+          staging_active[l] <= 1'b0;
+      end
+    end
+  end
+
+  // The staging has its own copy of the ready flop, to keep the long wire to
+  // the port out of its write enables.
+  logic rsp_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       rd_rsp_ready <= 1'b0;
-    else
+      rsp_open     <= 1'b0;
+    end else begin
       rd_rsp_ready <= 1'b1;
+      rsp_open     <= 1'b1;
+    end
+  end
+
+  // The staging leaves reset a cycle after the rest of the fetcher, to give
+  // it its own reset net. No beat can arrive before the first request.
+  logic staging_rst_n;
+
+  always_ff @(posedge clk) begin
+    staging_rst_n <= rst_n;
   end
 
   read_staging #(
     .FAN_IN (FAN_IN)
   ) u_staging (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .rsp_valid   (rd_rsp_valid && rd_rsp_ready),
+    .rst_n       (staging_rst_n),
+    .rsp_valid   (rd_rsp_valid && rsp_open),
     .rsp_data    (rd_rsp_data),
     .rsp_tag     (rd_rsp_tag),
     .rsp_beat    (rd_rsp_beat),
-    .lane_active (lane_active),
+    .lane_active (staging_active),
     .buf_wen     (buf_wen),
     .buf_waddr   (buf_waddr),
     .buf_wdata   (buf_wdata),
@@ -364,20 +489,29 @@ module run_fetcher #(
   // ----------------------------------------------------------
   logic [FAN_IN-1:0][3:0]        release_slot;
   logic [FAN_IN-1:0][15:0][1:0]  beat_seen;
-  logic [FAN_IN-1:0]             issue_here;
   logic [FAN_IN-1:0]             start_here;
   logic [FAN_IN-1:0]             release_here;
   logic [FAN_IN-1:0]             take_here;
   logic [FAN_IN-1:0]             load_here;
   logic [FAN_IN-1:0]             fill_here;
+  logic [FAN_IN-1:0]             release_q;
+
+  // Releases are applied a cycle late to keep lane_active off the slot
+  // counters. The decoder reads a released slot only after its arrival
+  // bit has been low once, so the late clear of beat_seen is safe.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      release_q <= '0;
+    else
+      release_q <= lane_active & slot_release & ~run_done;
+  end
 
   always_comb begin
     for (int l = 0; l < FAN_IN; l++) begin
-      issue_here[l]   = issue_go && issue_grant[l];
-      start_here[l]   = start_go && start_lane == LANE_W'(l);
-      release_here[l] = lane_active[l] && slot_release[l] && !run_done[l];
+      start_here[l]   = start_hot[l];
+      release_here[l] = release_q[l];
       take_here[l]    = take_run && desc_lane_index == LANE_W'(l);
-      load_here[l]    = load_go && load_lane == LANE_W'(l);
+      load_here[l]    = load_pick[l];
       fill_here[l]    = queue_wen && queue_wlane == LANE_W'(l);
       for (int s = 0; s < 16; s++)
         slot_arrived[l][s] = beat_seen[l][s][0] && beat_seen[l][s][1];
@@ -388,12 +522,7 @@ module run_fetcher #(
     if (!rst_n) begin
       lane_active  <= '0;
       lane_loading <= '0;
-      lane_pending <= '0;
-      next_slot    <= '0;
-      free_slots   <= '0;
-      lane_has_free <= '0;
-      release_slot <= '0;
-      beat_seen    <= '0;
+      lane_room    <= '1;
       queue_count  <= '0;
       queue_filled <= '0;
       queue_wr_ptr <= '0;
@@ -403,7 +532,17 @@ module run_fetcher #(
         // Queue occupancy: an entry is freed when its run starts
         if (take_here[l])
           queue_wr_ptr[l] <= (queue_wr_ptr[l] == PTR_W'(JOB_DEPTH - 1)) ? '0 : queue_wr_ptr[l] + 1'b1;
-        queue_count[l] <= queue_count[l] + CNT_W'(take_here[l]) - CNT_W'(start_here[l]);
+        case ({take_here[l], start_here[l]})
+          2'b10: begin
+            queue_count[l] <= queue_count[l] + 1'b1;
+            lane_room[l]   <= (queue_count[l] != CNT_W'(JOB_DEPTH - 1));
+          end
+          2'b01: begin
+            queue_count[l] <= queue_count[l] - 1'b1;
+            lane_room[l]   <= 1'b1;
+          end
+          default: ;
+        endcase
 
         if (load_here[l])
           queue_rd_ptr[l] <= (queue_rd_ptr[l] == PTR_W'(JOB_DEPTH - 1)) ? '0 : queue_rd_ptr[l] + 1'b1;
@@ -418,24 +557,50 @@ module run_fetcher #(
         end else if (run_done[l]) begin
           lane_active[l] <= 1'b0;
         end
+      end
+    end
+  end
 
+  // The slot registers of each lane take their own reset a cycle later, to
+  // split the reset net. Nothing changes them before a run has started.
+  logic [FAN_IN-1:0] slot_rst_n;
+  logic [FAN_IN-1:0] retire_late;
+
+  // The staging writes the buffer a cycle after it retires the beat
+  always_ff @(posedge clk) begin
+    retire_late <= retire;
+  end
+
+  always_ff @(posedge clk) begin
+    slot_rst_n <= {FAN_IN{rst_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < FAN_IN; l++) begin
+      if (!slot_rst_n[l]) begin
+        lane_pending[l]  <= '0;
+        next_slot[l]     <= '0;
+        free_slots[l]    <= '0;
+        lane_has_free[l] <= 1'b0;
+        release_slot[l]  <= '0;
+        beat_seen[l]     <= '0;
+      end else begin
         // Beats outstanding for the lane
-        if (issue_here[l])
+        if (issue_slot_hot[l])
           lane_pending[l] <= lane_pending[l] + 6'd2 - 6'(retire[l]);
         else
           lane_pending[l] <= lane_pending[l] - 6'(retire[l]);
 
         // Slots
-        if (start_here[l]) begin
+        if (start_slot[l]) begin
           next_slot[l]     <= '0;
           free_slots[l]    <= 5'd16;
           lane_has_free[l] <= 1'b1;
           release_slot[l]  <= '0;
-          beat_seen[l]     <= '0;
         end else begin
-          if (issue_here[l])
+          if (issue_slot_hot[l])
             next_slot[l] <= next_slot[l] + 4'd1;
-          case ({release_here[l], issue_here[l]})
+          case ({release_here[l], issue_slot_hot[l]})
             2'b10: begin
               free_slots[l]    <= free_slots[l] + 5'd1;
               lane_has_free[l] <= 1'b1;
@@ -446,11 +611,17 @@ module run_fetcher #(
             end
             default: ;
           endcase
-          if (release_here[l]) begin
-            release_slot[l]               <= release_slot[l] + 4'd1;
+          if (release_here[l])
+            release_slot[l] <= release_slot[l] + 4'd1;
+        end
+
+        // Arrival bits
+        if (start_seen[l]) begin
+          beat_seen[l] <= '0;
+        end else begin
+          if (release_here[l])
             beat_seen[l][release_slot[l]] <= 2'b00;
-          end
-          if (retire[l] && buf_wen[l])
+          if (retire_late[l] && buf_wen[l])
             beat_seen[l][buf_waddr[l][6:3]][buf_waddr[l][2]] <= 1'b1;
         end
       end
@@ -464,10 +635,10 @@ module run_fetcher #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < FAN_IN; l++) begin
-      if (start_here[l]) begin
+      if (start_unit[l]) begin
         next_unit[l]  <= queue_rdata[33:0];
         unit_carry[l] <= (queue_rdata[16:0] == 17'h1ffff);
-      end else if (issue_here[l]) begin
+      end else if (issue_unit_hot[l]) begin
         next_unit[l][16:0] <= next_unit[l][16:0] + 17'd1;
         unit_carry[l]      <= (next_unit[l][16:0] == 17'h1fffe);
         if (unit_carry[l])

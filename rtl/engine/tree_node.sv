@@ -32,8 +32,24 @@ module tree_node (
   // ------------------------------------------------------------
   // Compare, select and pop
   // ------------------------------------------------------------
+  // Byte compares joined by a prefix, to give synthesis a shallow
+  // comparator on this one-cycle loop
+  function automatic logic less_than(input logic [63:0] a, input logic [63:0] b);
+    logic [7:0] byte_less;
+    logic [7:0] byte_equal;
+    logic       less;
+    for (int k = 0; k < 8; k++) begin
+      byte_less[k]  = (a[8*k +: 8] < b[8*k +: 8]);
+      byte_equal[k] = (a[8*k +: 8] == b[8*k +: 8]);
+    end
+    less = 1'b0;
+    for (int k = 0; k < 8; k++)
+      less = byte_less[k] | (byte_equal[k] & less);
+    return less;
+  endfunction
+
   assign both_end = lo_end & hi_end;
-  assign take_lo  = hi_end | (!lo_end & (lo_key <= hi_key));
+  assign take_lo  = hi_end | (!lo_end & !less_than(hi_key, lo_key));
   assign pick_key = take_lo ? lo_key : hi_key;
 
   assign fire     = lo_valid & hi_valid & space;

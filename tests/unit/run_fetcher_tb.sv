@@ -7,7 +7,7 @@ module run_fetcher_tb #(
   parameter int FAN_IN = 8
 );
 
-  localparam int JOB_DEPTH = 32 / FAN_IN;
+  localparam int JOB_DEPTH = (32 / FAN_IN > 4) ? 4 : 32 / FAN_IN;
 
   // ----------------------------------------------------------
   // Clock, reset and watchdog
