@@ -22,7 +22,6 @@
     "rtl/engine/write_port.sv",
     "rtl/engine/merge_engine.sv",
     "rtl/top/ack_merge.sv",
-    "rtl/top/beat_queue.sv",
     "rtl/top/channel_arbiter.sv",
     "rtl/top/clock_divider.sv",
     "rtl/top/core_status.sv",
@@ -35,7 +34,7 @@
     "rtl/top/reset_pipe.sv",
     "rtl/top/response_merge.sv",
     "rtl/top/response_route.sv",
-    "rtl/top/rr_arbiter.sv",
+    "rtl/top/spine_queue.sv",
     "rtl/top/write_crossbar.sv",
     "rtl/top/merge_top.sv"
   ],

@@ -53,12 +53,10 @@ module merge_top_tb;
   localparam int JOB_REGS = 2 * FAN_IN + 3;
 
   function automatic logic [11:0] job_reg_addr(int index);
-    /*verilator no_inline_task*/
     return index < 2 * FAN_IN ? 12'h020 + 12'(4 * index) : 12'h0A0 + 12'(4 * (index - 2 * FAN_IN));
   endfunction
 
   function automatic logic [31:0] job_reg_mask(int index);
-    /*verilator no_inline_task*/
     if (index < 2 * FAN_IN)
       return index % 2 == 0 ? 32'hFFFF_FFFF : 32'h0000_0007;
     case (index - 2 * FAN_IN)

@@ -23,6 +23,7 @@ module ack_merge #(
   logic [1:0]                 full;
   logic [1:0]                 pop;
   logic                       last_channel;
+  logic                       ready_seen;
   logic                       pick;
   logic                       load;
 
@@ -30,9 +31,20 @@ module ack_merge #(
     assign held[channel] = (count[channel] != '0);
   end
 
+  // The engine takes an acknowledgement in every cycle outside reset, so
+  // the registered copy of its ready stands in for the pin, as at the read
+  // port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= out_ready;
+    end
+  end
+
   // alternate while both channels hold acknowledgements
   assign pick = (&held) ? !last_channel : held[1];
-  assign load = !out_valid || out_ready;
+  assign load = ready_seen;
   assign pop  = (load && |held) ? (pick ? 2'b10 : 2'b01) : 2'b00;
 
   assign in_ready = ~full;

@@ -5,6 +5,7 @@
 
 module clock_divider (
   input  logic clk,
+  input  logic pin_rst_n,
   input  logic rst_n,
   input  logic scan_en,
   output logic clk_reg
@@ -12,8 +13,11 @@ module clock_divider (
 
   logic enable;
 
+  // The enable is cleared on the first edge that samples the reset pin low,
+  // so clk_reg stops at once, and counts again only after the registered
+  // reset is high, so it first rises on the second edge after release.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n || !rst_n) begin
       enable <= 1'b0;
     end else begin
       enable <= !enable;

@@ -23,7 +23,8 @@ module core_status #(
   input  logic [31:0]           clear_mask,
 
   // register reads
-  input  logic [9:0]            read_word,
+  input  logic [7:0]            read_field,
+  input  logic [ENGINES+1:0]    read_group,
   output logic [31:0]           read_data,
   output logic [31:0]           irq_status,
 
@@ -35,6 +36,7 @@ module core_status #(
   output logic [6:0]            pending_tag,
   output logic [ENGINES*3-1:0]  outstanding,
   output logic [ENGINES-1:0]    engine_blocked,
+  output logic                  bist_taking,
   input  logic                  dispatch_fire,
   input  logic [2:0]            dispatch_engine,
 
@@ -61,9 +63,18 @@ module core_status #(
   // Engine port stages
   // ------------------------------------------------------------
 
-  // Engine outputs are taken into one flop stage at the engine port and
-  // reach the core state directly. The result port is always ready outside
-  // reset, because an engine never holds more jobs than its result entries.
+  // Engine outputs are taken into a flop stage at the engine port and a
+  // second one beside the core state, because the wire from a far engine
+  // leaves no time for logic in the same cycle. The result port is always
+  // ready outside reset, because an engine never holds more jobs than its
+  // result entries.
+  logic [ENGINES-1:0]                   done_valid_port;
+  logic [ENGINES-1:0][RESULT_WIDTH-1:0] done_data_port;
+  logic [ENGINES-1:0]                   busy_port;
+  logic [ENGINES-1:0]                   bist_busy_port;
+  logic [ENGINES-1:0]                   bist_done_port;
+  logic [ENGINES-1:0]                   bist_pass_port;
+  logic [ENGINES-1:0][3:0]              bist_fail_port;
   logic [ENGINES-1:0]                   done_valid_stage;
   logic [ENGINES-1:0][RESULT_WIDTH-1:0] done_data_stage;
   logic [ENGINES-1:0]                   busy_stage;
@@ -74,34 +85,56 @@ module core_status #(
   logic [ENGINES-1:0]                   bist_start_stage;
   logic [ENGINES-1:0]                   bist_take;
 
+  // engine port stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_done_ready   <= '0;
-      done_valid_stage <= '0;
-      busy_stage       <= '0;
-      bist_busy_stage  <= '0;
-      bist_done_stage  <= '0;
-      bist_start_stage <= '0;
+      done_valid_port  <= '0;
+      busy_port        <= '0;
+      bist_busy_port   <= '0;
+      bist_done_port   <= '0;
       bist_start       <= '0;
     end else begin
       ctl_done_ready   <= '1;
-      done_valid_stage <= ctl_done_valid & ctl_done_ready;
-      busy_stage       <= ctl_busy;
-      bist_busy_stage  <= bist_busy;
-      bist_done_stage  <= bist_done;
-      bist_start_stage <= bist_take;
+      done_valid_port  <= ctl_done_valid & ctl_done_ready;
+      busy_port        <= ctl_busy;
+      bist_busy_port   <= bist_busy;
+      bist_done_port   <= bist_done;
       bist_start       <= bist_start_stage;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      done_data_stage[engine] <= {ctl_done_tag[engine*7 +: 7],
-                                  ctl_done_len[engine*34 +: 34],
-                                  ctl_done_keys[engine*40 +: 40]};
-      bist_pass_stage[engine] <= bist_pass[engine];
-      bist_fail_stage[engine] <= bist_fail_macro[engine*4 +: 4];
+      done_data_port[engine] <= {ctl_done_tag[engine*7 +: 7],
+                                 ctl_done_len[engine*34 +: 34],
+                                 ctl_done_keys[engine*40 +: 40]};
+      bist_pass_port[engine] <= bist_pass[engine];
+      bist_fail_port[engine] <= bist_fail_macro[engine*4 +: 4];
     end
+  end
+
+  // core stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_stage <= '0;
+      busy_stage       <= '0;
+      bist_busy_stage  <= '0;
+      bist_done_stage  <= '0;
+      bist_start_stage <= '0;
+    end else begin
+      done_valid_stage <= done_valid_port;
+      busy_stage       <= busy_port;
+      bist_busy_stage  <= bist_busy_port;
+      bist_done_stage  <= bist_done_port;
+      bist_start_stage <= bist_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_data_stage <= done_data_port;
+    bist_pass_stage <= bist_pass_port;
+    bist_fail_stage <= bist_fail_port;
   end
 
   // ------------------------------------------------------------
@@ -144,6 +177,8 @@ module core_status #(
   logic [ENGINES-1:0][COUNT_BITS-1:0]                  result_count;
   logic [ENGINES-1:0][COUNT_BITS-1:0]                  job_count;
   logic [ENGINES-1:0][RESULT_WIDTH-1:0]                result_head;
+  logic [ENGINES-1:0][JOB_DEPTH-1:0]                   entry_held;
+  logic [ENGINES-1:0][JOB_DEPTH-1:0]                   entry_free;
   logic [ENGINES-1:0]                                  result_push;
   logic [ENGINES-1:0]                                  result_pop;
   logic [ENGINES-1:0]                                  job_sent;
@@ -158,10 +193,19 @@ module core_status #(
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_result
     assign result_push[engine]        = done_valid_stage[engine];
-    assign result_pop[engine]         = pop_pulse[engine] && result_count[engine] != '0;
     assign job_sent[engine]           = dispatch_fire && dispatch_engine == 3'(engine);
     assign result_head[engine]        = result_entry[engine][result_read[engine]];
     assign outstanding[engine*3 +: 3] = job_count[engine];
+
+    // A pop is taken one cycle after its pulse, so the flags, pointers and
+    // counts of the engine see it straight from a flop.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_pop[engine] <= 1'b0;
+      end else begin
+        result_pop[engine] <= pop_pulse[engine] && |entry_held[engine];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -176,16 +220,44 @@ module core_status #(
         if (result_pop[engine]) begin
           result_read[engine] <= advance(result_read[engine]);
         end
-        result_count[engine] <= result_count[engine] + COUNT_BITS'(result_push[engine])
-                                                     - COUNT_BITS'(result_pop[engine]);
-        job_count[engine]    <= job_count[engine] + COUNT_BITS'(job_sent[engine])
-                                                  - COUNT_BITS'(result_pop[engine]);
+        case ({result_push[engine], result_pop[engine]})
+          2'b10:   result_count[engine] <= result_count[engine] + 1'b1;
+          2'b01:   result_count[engine] <= result_count[engine] - 1'b1;
+          default: ;
+        endcase
+        case ({job_sent[engine], result_pop[engine]})
+          2'b10:   job_count[engine] <= job_count[engine] + 1'b1;
+          2'b01:   job_count[engine] <= job_count[engine] - 1'b1;
+          default: ;
+        endcase
+      end
+    end
+
+    // A free entry follows the engine stage, so a push needs no data enable.
+    // The flags are kept twice, one copy beside the entries and one beside
+    // the counts.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_held[engine] <= '0;
+        entry_free[engine] <= '1;
+      end else begin
+        for (int entry = 0; entry < JOB_DEPTH; entry++) begin
+          if (result_push[engine] && result_write[engine] == POINTER_BITS'(entry)) begin
+            entry_held[engine][entry] <= 1'b1;
+            entry_free[engine][entry] <= 1'b0;
+          end else if (result_pop[engine] && result_read[engine] == POINTER_BITS'(entry)) begin
+            entry_held[engine][entry] <= 1'b0;
+            entry_free[engine][entry] <= 1'b1;
+          end
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (result_push[engine]) begin
-        result_entry[engine][result_write[engine]] <= done_data_stage[engine];
+      for (int entry = 0; entry < JOB_DEPTH; entry++) begin
+        if (entry_free[engine][entry]) begin
+          result_entry[engine][entry] <= done_data_stage[engine];
+        end
       end
     end
   end
@@ -216,19 +288,34 @@ module core_status #(
   assign bist_running   = bist_reserved | bist_busy_stage;
   assign engine_blocked = bist_running;
 
-  // A submission taken in the same cycle counts as pending, so a start that
-  // the new job would conflict with is refused.
+  // A start is decided one cycle after its pulse, from flags registered in
+  // the cycle of the pulse, so the decision is the one that the state at the
+  // pulse gives. A submission taken in the same cycle counts as pending, so
+  // a start that the new job would conflict with is refused.
+  logic [ENGINES-1:0] bist_pulse_seen;
+  logic [ENGINES-1:0] bist_idle;
+  logic [ENGINES-1:0] bist_conflict;
+
   for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_bist
-    logic conflict;
-    logic idle;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bist_pulse_seen[engine] <= 1'b0;
+      end else begin
+        bist_pulse_seen[engine] <= bist_pulse[engine];
+      end
+    end
 
-    assign conflict = (pending && (pending_engine == 4'(engine) || pending_engine == ANY_ENGINE)) ||
-                      (submit_accept && (submit_engine == 4'(engine) || submit_engine == ANY_ENGINE));
-    assign idle     = !busy_stage[engine] && !bist_running[engine] && job_count[engine] == '0;
+    always_ff @(posedge clk) begin
+      bist_conflict[engine] <= (pending && (pending_engine == 4'(engine) || pending_engine == ANY_ENGINE)) ||
+                               (submit_accept && (submit_engine == 4'(engine) || submit_engine == ANY_ENGINE));
+      bist_idle[engine]     <= !busy_stage[engine] && !bist_running[engine] && job_count[engine] == '0;
+    end
 
-    assign bist_take[engine]   = bist_pulse[engine] && idle && !conflict;
-    assign bist_refuse[engine] = bist_pulse[engine] && !bist_take[engine];
+    assign bist_take[engine]   = bist_pulse_seen[engine] && bist_idle[engine] && !bist_conflict[engine];
+    assign bist_refuse[engine] = bist_pulse_seen[engine] && !bist_take[engine];
   end
+
+  assign bist_taking = |bist_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,7 +373,7 @@ module core_status #(
   logic [31:0]        irq_word;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_held
-    assign result_held[engine] = (result_count[engine] != '0);
+    assign result_held[engine] = |entry_held[engine];
   end
 
   always_comb begin
@@ -310,43 +397,55 @@ module core_status #(
     end
   end
 
-  // words 0x100 + 32e + 4w sit at read_word 64 + 8e + w
-  logic [31:0]             read_word_data;
-  logic [2:0]              read_field;
-  logic [6:0]              read_group;
-  logic [RESULT_WIDTH-1:0] read_head;
+  // selects taken into the core domain, the field once for each engine
+  logic [ENGINES-1:0][7:0] field_core;
+  logic [ENGINES+1:0]      group_core;
 
-  assign read_field = read_word[2:0];
-  assign read_group = read_word[9:3];
+  always_ff @(posedge clk) begin
+    field_core <= {ENGINES{read_field}};
+    group_core <= read_group;
+  end
+
+  // field of every engine
+  logic [ENGINES-1:0][31:0] engine_word;
+  logic [31:0]              status_view;
+  logic [31:0]              irq_view;
+
+  always_ff @(posedge clk) begin
+    status_view <= status_word;
+    irq_view    <= irq_word;
+  end
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_view
+    logic [RESULT_WIDTH-1:0] head;
+
+    assign head = result_held[engine] ? result_head[engine] : '0;
+
+    always_ff @(posedge clk) begin
+      engine_word[engine] <= ({32{field_core[engine][0]}} & {25'd0, job_count[engine], 1'b0, result_count[engine]}) |
+                             ({32{field_core[engine][1]}} & {25'd0, head[80:74]}) |
+                             ({32{field_core[engine][2]}} & head[71:40]) |
+                             ({32{field_core[engine][3]}} & {30'd0, head[73:72]}) |
+                             ({32{field_core[engine][4]}} & head[31:0]) |
+                             ({32{field_core[engine][5]}} & {24'd0, head[39:32]}) |
+                             ({32{field_core[engine][7]}} & {23'd0, bist_refused[engine], bist_failing[engine], 1'b0,
+                                                     bist_passed[engine], bist_finished[engine], bist_running[engine]});
+    end
+  end
+
+  // group
+  logic [31:0] group_word;
 
   always_comb begin
-    read_word_data = '0;
-    read_head      = '0;
-    if (read_word == 10'h002) begin
-      read_word_data = status_word;
-    end else if (read_word == 10'h003) begin
-      read_word_data = irq_word;
-    end
+    group_word = ({32{group_core[ENGINES]}} & status_view) |
+                 ({32{group_core[ENGINES+1]}} & irq_view);
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (read_group == 7'(8 + engine)) begin
-        read_head = result_held[engine] ? result_head[engine] : '0;
-        case (read_field)
-          3'd0: read_word_data = {25'd0, job_count[engine], 1'b0, result_count[engine]};
-          3'd1: read_word_data = {25'd0, read_head[80:74]};
-          3'd2: read_word_data = read_head[71:40];
-          3'd3: read_word_data = {30'd0, read_head[73:72]};
-          3'd4: read_word_data = read_head[31:0];
-          3'd5: read_word_data = {24'd0, read_head[39:32]};
-          3'd7: read_word_data = {23'd0, bist_refused[engine], bist_failing[engine], 1'b0,
-                                  bist_passed[engine], bist_finished[engine], bist_running[engine]};
-          default: read_word_data = '0;
-        endcase
-      end
+      group_word = group_word | ({32{group_core[engine]}} & engine_word[engine]);
     end
   end
 
   always_ff @(posedge clk) begin
-    read_data <= read_word_data;
+    read_data <= group_word;
   end
 
 endmodule

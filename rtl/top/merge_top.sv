@@ -75,22 +75,32 @@ module merge_top (
   // Clocks and resets
   // ------------------------------------------------------------
 
-  logic divider_rst_n;
-  logic core_rst_n;
-  logic clk_reg;
+  localparam int UNIT_CORE  = 0;
+  localparam int UNIT_DESC  = 1;
+  localparam int UNIT_READ  = 2;
+  localparam int UNIT_WRITE = 3;
 
-  reset_pipe u_reset (
+  logic       divider_rst_n;
+  logic       core_rst_n;
+  logic [3:0] unit_rst_n;
+  logic       clk_reg;
+
+  reset_pipe #(
+    .UNITS (4)
+  ) u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
     .divider_rst_n (divider_rst_n),
-    .core_rst_n    (core_rst_n)
+    .core_rst_n    (core_rst_n),
+    .unit_rst_n    (unit_rst_n)
   );
 
   clock_divider u_divider (
-    .clk     (clk),
-    .rst_n   (divider_rst_n),
-    .scan_en (scan_en),
-    .clk_reg (clk_reg)
+    .clk       (clk),
+    .pin_rst_n (rst_n),
+    .rst_n     (divider_rst_n),
+    .scan_en   (scan_en),
+    .clk_reg   (clk_reg)
   );
 
   clock_buffer u_clk_reg_out (
@@ -115,7 +125,8 @@ module merge_top (
   logic [ENGINES-1:0]    pop_toggle;
   logic [ENGINES-1:0]    bist_toggle;
   logic                  clear_toggle;
-  logic [9:0]            read_word;
+  logic [7:0]            read_field;
+  logic [ENGINES+1:0]    read_group;
   logic [31:0]           read_data;
   logic [31:0]           irq_status;
   logic                  submit_pulse;
@@ -158,7 +169,8 @@ module merge_top (
     .pop_toggle    (pop_toggle),
     .bist_toggle   (bist_toggle),
     .clear_toggle  (clear_toggle),
-    .read_word     (read_word),
+    .read_field    (read_field),
+    .read_group    (read_group),
     .read_data     (read_data),
     .irq_status    (irq_status)
   );
@@ -167,7 +179,7 @@ module merge_top (
     .REQUESTS (2 * ENGINES + 2)
   ) u_bridge (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n[UNIT_CORE]),
     .reg_rst_n (reg_rst_n),
     .toggle    ({clear_toggle, bist_toggle, pop_toggle, submit_toggle}),
     .pulse     ({clear_pulse, bist_pulse, pop_pulse, submit_pulse})
@@ -184,6 +196,7 @@ module merge_top (
   logic [6:0]            pending_tag;
   logic [ENGINES*3-1:0]  outstanding;
   logic [ENGINES-1:0]    engine_blocked;
+  logic                  bist_taking;
   logic                  dispatch_fire;
   logic [2:0]            dispatch_engine;
   logic [ENGINES-1:0]    dispatch_valid;
@@ -209,7 +222,7 @@ module merge_top (
     .JOB_DEPTH (JOB_DEPTH)
   ) u_core_status (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[UNIT_CORE]),
     .submit_pulse    (submit_pulse),
     .pop_pulse       (pop_pulse),
     .bist_pulse      (bist_pulse),
@@ -219,7 +232,8 @@ module merge_top (
     .job_out         (job_out),
     .job_tag         (job_tag),
     .clear_mask      (clear_mask),
-    .read_word       (read_word),
+    .read_field      (read_field),
+    .read_group      (read_group),
     .read_data       (read_data),
     .irq_status      (irq_status),
     .pending         (pending),
@@ -229,6 +243,7 @@ module merge_top (
     .pending_tag     (pending_tag),
     .outstanding     (outstanding),
     .engine_blocked  (engine_blocked),
+    .bist_taking     (bist_taking),
     .dispatch_fire   (dispatch_fire),
     .dispatch_engine (dispatch_engine),
     .ctl_done_valid  (ctl_done_valid),
@@ -250,7 +265,7 @@ module merge_top (
     .JOB_DEPTH (JOB_DEPTH)
   ) u_dispatcher (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[UNIT_CORE]),
     .pending         (pending),
     .pending_engine  (pending_engine),
     .pending_lanes   (pending_lanes),
@@ -258,6 +273,7 @@ module merge_top (
     .pending_tag     (pending_tag),
     .outstanding     (outstanding),
     .engine_blocked  (engine_blocked),
+    .bist_taking     (bist_taking),
     .dispatch_fire   (dispatch_fire),
     .dispatch_engine (dispatch_engine),
     .desc_valid      (dispatch_valid),
@@ -283,7 +299,7 @@ module merge_top (
       .STAGES (STAGES)
     ) u_stages (
       .clk       (clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (unit_rst_n[UNIT_DESC]),
       .in_valid  (dispatch_valid[engine]),
       .in_ready  (dispatch_ready[engine]),
       .in_data   ({dispatch_last, dispatch_data}),
@@ -318,7 +334,7 @@ module merge_top (
     .ENGINES (ENGINES)
   ) u_read_crossbar (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n[UNIT_READ]),
     .engine_req_valid  (rd_req_valid),
     .engine_req_ready  (rd_req_ready),
     .engine_req_addr   (rd_req_addr),
@@ -343,7 +359,7 @@ module merge_top (
     .ENGINES (ENGINES)
   ) u_write_crossbar (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n[UNIT_WRITE]),
     .engine_req_valid  (wr_req_valid),
     .engine_req_ready  (wr_req_ready),
     .engine_req_addr   (wr_req_addr),

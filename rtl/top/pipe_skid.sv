@@ -4,7 +4,8 @@
 // ============================================================
 
 module pipe_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH  = 8,
+  parameter int COPIES = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,48 +19,62 @@ module pipe_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             in_fire;
-  logic             out_free;
-  logic             out_valid_next;
-  logic             skid_valid_next;
+  localparam int SLICE = (WIDTH + COPIES - 1) / COPIES;
 
-  assign in_fire  = in_valid && in_ready;
-  assign out_free = !out_valid || out_ready;
+  logic [COPIES-1:0] out_valid_copy;
+  logic [COPIES-1:0] skid_valid_copy;
+  logic [WIDTH-1:0]  skid_data;
+  logic              skid_valid_next;
+  logic              accept;
+  logic              in_fire;
 
-  // next state
-  always_comb begin
-    out_valid_next  = out_valid;
-    skid_valid_next = skid_valid;
-    if (out_free) begin
-      out_valid_next  = skid_valid || in_fire;
-      skid_valid_next = 1'b0;
-    end else if (in_fire) begin
-      skid_valid_next = 1'b1;
-    end
-  end
+  assign out_valid = out_valid_copy[0];
+  assign in_fire   = in_valid && accept;
 
-  // control
+  // The port copy of in_ready drives nothing inside, so it can sit at the
+  // far end of the input wires.
+  assign skid_valid_next = (out_valid && !out_ready) && (skid_valid_copy[0] || in_fire);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      accept   <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      out_valid  <= out_valid_next;
-      skid_valid <= skid_valid_next;
-      in_ready   <= !skid_valid_next;
+      accept   <= !skid_valid_next;
+      in_ready <= !skid_valid_next;
     end
   end
 
-  // data
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data <= skid_valid ? skid_data : in_data;
+  // Each slice keeps its own control flops and next state, so out_ready
+  // reaches every slice through one gate. An empty skid register follows
+  // the input, so only the output register waits for out_ready.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : gen_slice
+    localparam int LOW  = copy * SLICE;
+    localparam int HIGH = (LOW + SLICE > WIDTH) ? WIDTH : LOW + SLICE;
+
+    logic slice_free;
+
+    assign slice_free = !out_valid_copy[copy] || out_ready;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid_copy[copy]  <= 1'b0;
+        skid_valid_copy[copy] <= 1'b0;
+      end else if (slice_free) begin
+        out_valid_copy[copy]  <= skid_valid_copy[copy] || in_fire;
+        skid_valid_copy[copy] <= 1'b0;
+      end else if (in_fire) begin
+        skid_valid_copy[copy] <= 1'b1;
+      end
     end
-    if (!out_free && !skid_valid) begin
-      skid_data <= in_data;
+
+    always_ff @(posedge clk) begin
+      if (slice_free) begin
+        out_data[HIGH-1:LOW] <= skid_valid_copy[copy] ? skid_data[HIGH-1:LOW] : in_data[HIGH-1:LOW];
+      end
+      if (!skid_valid_copy[copy]) begin
+        skid_data[HIGH-1:LOW] <= in_data[HIGH-1:LOW];
+      end
     end
   end
 

@@ -42,7 +42,8 @@ module reg_block #(
   output logic [ENGINES-1:0]    pop_toggle,
   output logic [ENGINES-1:0]    bist_toggle,
   output logic                  clear_toggle,
-  output logic [9:0]            read_word,
+  output logic [7:0]            read_field,
+  output logic [ENGINES+1:0]    read_group,
   input  logic [31:0]           read_data,
   input  logic [31:0]           irq_status
 );
@@ -70,9 +71,10 @@ module reg_block #(
   localparam logic [2:0] ENGINE_RES_POP  = 3'd6;
   localparam logic [2:0] ENGINE_BIST     = 3'd7;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WRITE_RESPONSE,
+    READ_WAIT,
     READ_CAPTURE,
     READ_RESPONSE
   } state_t;
@@ -81,6 +83,7 @@ module reg_block #(
   // Pin registers
   // ------------------------------------------------------------
 
+  logic        block_rst_n;
   logic        awvalid_q;
   logic [11:0] awaddr_q;
   logic        wvalid_q;
@@ -92,8 +95,12 @@ module reg_block #(
     reg_rst_n <= axi_aresetn;
   end
 
+  // The handshake outputs drop on the first edge that samples the reset pin
+  // low, and the block leaves reset one edge after the pin is high again.
+  assign block_rst_n = axi_aresetn && reg_rst_n;
+
   always_ff @(posedge clk_reg) begin
-    if (!reg_rst_n) begin
+    if (!block_rst_n) begin
       awvalid_q <= 1'b0;
       wvalid_q  <= 1'b0;
       arvalid_q <= 1'b0;
@@ -126,7 +133,7 @@ module reg_block #(
   assign read_fire  = (state == IDLE) && !axi_awready && axi_arready;
 
   always_ff @(posedge clk_reg) begin
-    if (!reg_rst_n) begin
+    if (!block_rst_n) begin
       state       <= IDLE;
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
@@ -143,7 +150,7 @@ module reg_block #(
             state       <= WRITE_RESPONSE;
           end else if (read_fire) begin
             axi_arready <= 1'b0;
-            state       <= READ_CAPTURE;
+            state       <= READ_WAIT;
           end else if (awvalid_q && wvalid_q) begin
             axi_awready <= 1'b1;
             axi_wready  <= 1'b1;
@@ -156,6 +163,9 @@ module reg_block #(
             axi_bvalid <= 1'b0;
             state      <= IDLE;
           end
+        end
+        READ_WAIT: begin
+          state <= READ_CAPTURE;
         end
         READ_CAPTURE: begin
           axi_rvalid <= 1'b1;
@@ -182,29 +192,21 @@ module reg_block #(
   logic [FAN_IN-1:0][31:0]   lane_low;
   logic [FAN_IN-1:0][2:0]    lane_high;
   logic [31:0]               irq_enable;
+  logic                      file_rst_n;
+  logic                      apply;
+  logic [9:0]                apply_word;
+  logic [31:0]               apply_data;
 
   assign write_word = awaddr_q[11:2];
 
+  // request toggles, in the cycle of the write
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_n) begin
-      lane_low      <= '0;
-      lane_high     <= '0;
-      job_out       <= '0;
-      job_tag       <= '0;
-      irq_enable    <= '0;
       submit_toggle <= 1'b0;
       pop_toggle    <= '0;
       bist_toggle   <= '0;
       clear_toggle  <= 1'b0;
     end else if (write_fire) begin
-      for (int lane = 0; lane < FAN_IN; lane++) begin
-        if (write_word == WORD_JOB_LANE + 10'(2 * lane)) begin
-          lane_low[lane] <= wdata_q;
-        end
-        if (write_word == WORD_JOB_LANE + 10'(2 * lane + 1)) begin
-          lane_high[lane] <= wdata_q[2:0];
-        end
-      end
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (write_word == WORD_ENGINE + 10'(8 * engine) + 10'(ENGINE_RES_POP)) begin
           pop_toggle[engine] <= !pop_toggle[engine];
@@ -215,11 +217,50 @@ module reg_block #(
       end
       case (write_word)
         WORD_IRQ_STATUS: clear_toggle  <= !clear_toggle;
-        WORD_IRQ_ENABLE: irq_enable    <= wdata_q & IRQ_BITS;
-        WORD_JOB_OUT_LO: job_out[31:0] <= wdata_q;
-        WORD_JOB_OUT_HI: job_out[33:32] <= wdata_q[1:0];
-        WORD_JOB_TAG:    job_tag       <= wdata_q[6:0];
         WORD_JOB_SUBMIT: submit_toggle <= !submit_toggle;
+        default: ;
+      endcase
+    end
+  end
+
+  // The job registers and IRQ_ENABLE are written one cycle after the
+  // transfer, from registered copies, with their own reset copy. The
+  // response and any later access come after that cycle.
+  always_ff @(posedge clk_reg) begin
+    file_rst_n <= axi_aresetn;
+    apply_word <= write_word;
+    apply_data <= wdata_q;
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!file_rst_n) begin
+      apply <= 1'b0;
+    end else begin
+      apply <= write_fire;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!file_rst_n) begin
+      lane_low   <= '0;
+      lane_high  <= '0;
+      job_out    <= '0;
+      job_tag    <= '0;
+      irq_enable <= '0;
+    end else if (apply) begin
+      for (int lane = 0; lane < FAN_IN; lane++) begin
+        if (apply_word == WORD_JOB_LANE + 10'(2 * lane)) begin
+          lane_low[lane] <= apply_data;
+        end
+        if (apply_word == WORD_JOB_LANE + 10'(2 * lane + 1)) begin
+          lane_high[lane] <= apply_data[2:0];
+        end
+      end
+      case (apply_word)
+        WORD_IRQ_ENABLE: irq_enable     <= apply_data & IRQ_BITS;
+        WORD_JOB_OUT_LO: job_out[31:0]  <= apply_data;
+        WORD_JOB_OUT_HI: job_out[33:32] <= apply_data[1:0];
+        WORD_JOB_TAG:    job_tag        <= apply_data[6:0];
         default: ;
       endcase
     end
@@ -243,20 +284,32 @@ module reg_block #(
   // Register reads
   // ------------------------------------------------------------
 
+  logic [9:0]  read_word;
+  logic [9:0]  next_word;
   logic        core_word;
   logic [31:0] local_data;
 
-  // Core words are muxed in the core domain from read_word, one core cycle
-  // after it changes, and captured here one core cycle later.
+  // The core takes the selects into its own flops, picks the field in the
+  // next core cycle and the group in the one after, and the result is
+  // captured here in READ_CAPTURE, four core cycles after read_fire. Both
+  // selects are decoded here and registered with the address.
+  assign next_word = araddr_q[11:2];
+
   always_ff @(posedge clk_reg) begin
     if (read_fire) begin
-      read_word <= araddr_q[11:2];
+      read_word <= next_word;
+      for (int field = 0; field < 8; field++) begin
+        read_field[field] <= (next_word[2:0] == 3'(field));
+      end
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        read_group[engine] <= (next_word[9:3] == 7'(8 + engine));
+      end
+      read_group[ENGINES]   <= (next_word == WORD_STATUS);
+      read_group[ENGINES+1] <= (next_word == WORD_IRQ_STATUS);
     end
   end
 
-  assign core_word = (read_word == WORD_STATUS) ||
-                     (read_word == WORD_IRQ_STATUS) ||
-                     (read_word >= WORD_ENGINE && read_word < WORD_ENGINE + 10'(8 * ENGINES));
+  assign core_word = |read_group;
 
   always_comb begin
     local_data = '0;
@@ -290,7 +343,7 @@ module reg_block #(
   // ------------------------------------------------------------
 
   always_ff @(posedge clk_reg) begin
-    if (!reg_rst_n) begin
+    if (!block_rst_n) begin
       axi_irq <= 1'b0;
     end else begin
       axi_irq <= |(irq_status & irq_enable);

@@ -15,7 +15,16 @@ module request_bridge #(
 
   logic                seen_reset;
   logic                armed;
+  logic                reset_core;
+  logic [REQUESTS-1:0] toggle_core;
   logic [REQUESTS-1:0] toggle_seen;
+
+  // The register block is far from the core, so its reset and toggles are
+  // first taken into core flops with no logic on the way.
+  always_ff @(posedge clk) begin
+    reset_core  <= reg_rst_n;
+    toggle_core <= toggle;
+  end
 
   // The register block state is random at power-up and after rst_n alone, so
   // requests are masked until the core has seen axi_aresetn low and then high.
@@ -24,10 +33,10 @@ module request_bridge #(
       seen_reset <= 1'b0;
       armed      <= 1'b0;
     end else begin
-      if (!reg_rst_n) begin
+      if (!reset_core) begin
         seen_reset <= 1'b1;
       end
-      armed <= seen_reset && reg_rst_n;
+      armed <= seen_reset && reset_core;
     end
   end
 
@@ -35,11 +44,11 @@ module request_bridge #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       toggle_seen <= '0;
-      pulse       <= '0;
     end else begin
-      toggle_seen <= toggle;
-      pulse       <= (armed && reg_rst_n) ? (toggle ^ toggle_seen) : '0;
+      toggle_seen <= toggle_core;
     end
   end
+
+  assign pulse = (armed && reset_core) ? (toggle_core ^ toggle_seen) : '0;
 
 endmodule

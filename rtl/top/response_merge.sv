@@ -1,72 +1,74 @@
 // ============================================================
 // response_merge.sv
-// Per-channel read queues merged into one engine port
+// Engine read port fed from both channel pins
 // ============================================================
 
 module response_merge #(
-  parameter int WIDTH = 265,
-  parameter int DEPTH = 2
+  parameter int WIDTH = 265
 ) (
   input  logic               clk,
   input  logic               rst_n,
 
   input  logic [1:0]         in_valid,
   output logic [1:0]         in_ready,
-  input  logic [2*WIDTH-1:0] in_data,
+  input  logic [2*WIDTH-1:0] late_data,
 
   output logic               out_valid,
   input  logic               out_ready,
   output logic [WIDTH-1:0]   out_data
 );
 
-  logic [1:0]            head_valid;
-  logic [1:0][WIDTH-1:0] head_data;
-  logic [1:0]            full;
-  logic [1:0]            pop;
-  logic                  last_channel;
-  logic                  pick;
-  logic                  load;
+  logic       ready_seen;
+  logic       last_channel;
+  logic       pick;
+  logic [1:0] take;
+  logic       taken;
+  logic       taken_channel;
 
-  // one queue per channel
-  for (genvar channel = 0; channel < 2; channel++) begin : gen_queue
-    beat_queue #(
-      .WIDTH (WIDTH),
-      .DEPTH (DEPTH)
-    ) u_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (in_valid[channel]),
-      .push_data  (in_data[channel*WIDTH +: WIDTH]),
-      .full       (full[channel]),
-      .pop        (pop[channel]),
-      .head_valid (head_valid[channel]),
-      .head_data  (head_data[channel])
-    );
-  end
-
-  assign in_ready = ~full;
-
-  // alternate while both channels hold beats
-  assign pick = (&head_valid) ? !last_channel : head_valid[1];
-  assign load = !out_valid || out_ready;
-  assign pop  = (load && |head_valid) ? (pick ? 2'b10 : 2'b01) : 2'b00;
-
-  // engine port stage
+  // The engine takes a beat in every cycle outside reset, and its reset
+  // follows the top's, so a beat is sent only after ready was seen high and
+  // the registered copy stands in for out_ready. This keeps the engine pin
+  // off the 256-bit select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid    <= 1'b0;
-      last_channel <= 1'b1;
-    end else if (load) begin
-      out_valid <= |head_valid;
-      if (|head_valid) begin
-        last_channel <= pick;
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= out_ready;
+    end
+  end
+
+  // alternate while both channels hold beats
+  assign pick     = (&in_valid) ? !last_channel : in_valid[1];
+  assign take[1]  = ready_seen && in_valid[1] && pick;
+  assign take[0]  = ready_seen && in_valid[0] && !pick;
+  assign in_ready = take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_channel  <= 1'b1;
+      taken         <= 1'b0;
+      taken_channel <= 1'b0;
+    end else begin
+      taken         <= |take;
+      taken_channel <= take[1];
+      if (|take) begin
+        last_channel <= take[1];
       end
     end
   end
 
+  // engine port stage, loaded from the channel copies
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= head_data[pick];
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      out_data <= late_data[taken_channel*WIDTH +: WIDTH];
     end
   end
 

@@ -11,6 +11,9 @@ module merge_top_unit_tb;
   // Register map
   // ------------------------------------------------------------
 
+  localparam int          FAN_IN     = 4;
+  localparam int          JOB_BEATS  = FAN_IN + 1;
+
   localparam logic [11:0] ID         = 12'h000;
   localparam logic [11:0] CONFIG     = 12'h004;
   localparam logic [11:0] STATUS     = 12'h008;
@@ -301,11 +304,11 @@ module merge_top_unit_tb;
   // ------------------------------------------------------------
 
   task automatic program_job(input logic [6:0] tag, input logic [33:0] base);
-    for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < FAN_IN; lane++) begin
       logic [33:0] start;
       start = base + 34'(lane * 16);
       axi_write(lane_lo(lane), start[31:0]);
-      axi_write(lane_lo(lane) + 12'h4, {29'd0, lane == 7, start[33:32]});
+      axi_write(lane_lo(lane) + 12'h4, {29'd0, lane == FAN_IN - 1, start[33:32]});
     end
     axi_write(JOB_OUT_LO, base[31:0] ^ 32'h0000_F000);
     axi_write(JOB_OUT_HI, {30'd0, base[33:32]});
@@ -365,12 +368,12 @@ module merge_top_unit_tb;
     logic [31:0] a;
     logic [31:0] b;
     expect_reg(ID, '1, 32'h4D52_4745, "ID");
-    expect_reg(CONFIG, '1, 32'h0000_0468, "CONFIG");
-    for (int lane = 0; lane < 8; lane++) begin
+    expect_reg(CONFIG, '1, 32'h0000_0460 | 32'(FAN_IN), "CONFIG");
+    for (int lane = 0; lane < FAN_IN; lane++) begin
       axi_write(lane_lo(lane), 32'h1111_0000 * 32'(lane + 1) + 32'h0F);
       axi_write(lane_lo(lane) + 12'h4, 32'hFFFF_FFF8 | 32'(lane));
     end
-    for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < FAN_IN; lane++) begin
       expect_reg(lane_lo(lane), '1, 32'h1111_0000 * 32'(lane + 1) + 32'h0F, "JOB_LANE_LO");
       expect_reg(lane_lo(lane) + 12'h4, '1, 32'(lane), "JOB_LANE_HI");
     end
@@ -427,7 +430,7 @@ module merge_top_unit_tb;
     submit(4'd0, 7'd20);
     wait_cycles(20);
     expect_reg(STATUS, 32'h1, 32'h1, "fifth job pending");
-    check(desc_count[0] == 36, $sformatf("engine 0 took %0d beats, expected 36", desc_count[0]));
+    check(desc_count[0] == 4 * JOB_BEATS, $sformatf("engine 0 took %0d beats, expected %0d", desc_count[0], 4 * JOB_BEATS));
 
     // a submission while one is pending is refused and changes nothing
     submit(4'd1, 7'd30);
@@ -441,8 +444,8 @@ module merge_top_unit_tb;
     axi_write(engine_reg(0, RES_POP), 32'h0);
     wait_not_pending();
     wait_cycles(30);
-    check(desc_count[0] == 45, $sformatf("engine 0 took %0d beats, expected 45", desc_count[0]));
-    check(desc_log[0][44][45:39] == 7'd20, "pending job kept its tag");
+    check(desc_count[0] == 5 * JOB_BEATS, $sformatf("engine 0 took %0d beats, expected %0d", desc_count[0], 5 * JOB_BEATS));
+    check(desc_log[0][5 * JOB_BEATS - 1][45:39] == 7'd20, "pending job kept its tag");
     check(desc_count[1] == 0, "refused job reached engine 1");
   endtask
 
@@ -459,19 +462,19 @@ module merge_top_unit_tb;
     end
     wait_cycles(30);
     for (int e = 0; e < ENGINES; e++) begin
-      check(desc_count[e] == ((e == 0) ? 18 : 9), $sformatf("engine %0d took %0d beats", e, desc_count[e]));
+      check(desc_count[e] == ((e == 0) ? 2 * JOB_BEATS : JOB_BEATS), $sformatf("engine %0d took %0d beats", e, desc_count[e]));
     end
 
     // beats of one job: lanes in order, then the output descriptor
-    for (int beat = 0; beat < 9; beat++) begin
+    for (int beat = 0; beat < JOB_BEATS; beat++) begin
       logic [45:0] desc;
       logic [33:0] start;
       desc  = desc_log[2][beat];
       start = 34'h2_0000_1000 + 34'(beat * 16);
-      if (beat < 8) begin
+      if (beat < FAN_IN) begin
         check(desc[45:39] == 7'd42, "run descriptor tag");
         check(desc[38:35] == 4'(beat), "run descriptor lane");
-        check(desc[34] == (beat == 7), "run descriptor empty flag");
+        check(desc[34] == (beat == FAN_IN - 1), "run descriptor empty flag");
         check(desc[33:0] == start, "run descriptor start");
         check(!desc_last_log[2][beat], "desc_last on a run descriptor");
       end else begin
@@ -501,7 +504,7 @@ module merge_top_unit_tb;
     wait_cycles(200);
     expect_reg(STATUS, 32'h1, 32'h1, "fifth job for engine 1 held");
     expect_reg(engine_reg(1, RES_STATUS), 32'h77, 32'h40, "engine 1 outstanding 4");
-    check(desc_count[1] == 36, $sformatf("engine 1 took %0d beats", desc_count[1]));
+    check(desc_count[1] == 4 * JOB_BEATS, $sformatf("engine 1 took %0d beats", desc_count[1]));
 
     // a result that is held but not popped still counts
     complete(1, 7'd60);
@@ -511,7 +514,7 @@ module merge_top_unit_tb;
     axi_write(engine_reg(1, RES_POP), 32'h0);
     wait_not_pending();
     wait_cycles(30);
-    check(desc_count[1] == 45, $sformatf("engine 1 took %0d beats after the pop", desc_count[1]));
+    check(desc_count[1] == 5 * JOB_BEATS, $sformatf("engine 1 took %0d beats after the pop", desc_count[1]));
     expect_reg(engine_reg(1, RES_STATUS), 32'h77, 32'h40, "outstanding back to 4");
   endtask
 
@@ -597,7 +600,7 @@ module merge_top_unit_tb;
     wait_cycles(250);
     wait_not_pending();
     wait_cycles(20);
-    check(desc_count[3] == 9, "job sent to engine 3 after the self-test");
+    check(desc_count[3] == JOB_BEATS, "job sent to engine 3 after the self-test");
     check(bist_starts[3] == 1, "engine 3 started once");
     bist_cycles = 30;
 
@@ -751,7 +754,7 @@ module merge_top_unit_tb;
     axi_aresetn = 1'b1;
     wait_cycles(8);
     check(core_pulses == pulses, $sformatf("%0d requests taken around axi_aresetn", core_pulses - pulses));
-    check(desc_count[2] == 9, "submission in flight reached the engine");
+    check(desc_count[2] == JOB_BEATS, "submission in flight reached the engine");
     expect_reg(STATUS, 32'h1, 32'h0, "nothing pending after axi_aresetn");
 
     // core state kept, register state cleared
