@@ -184,8 +184,11 @@ Port              Dir   Width Function
 Each lane has a queue of ``JOB_DEPTH`` run descriptors, and the engine has
 a queue of ``JOB_DEPTH`` output descriptors. A run descriptor is taken when
 the queue of the lane that it names has room, and an output descriptor when
-the output queue has room. ``desc_ready`` is low in every other cycle. A
-lane's entry is freed when the lane starts that run, and an output entry
+the output queue has room. The port also holds up to two beats in a
+register stage at the pin, so ``desc_ready`` can stay high for up to two
+beats after the queue that the next beat needs has filled. Those beats wait
+at the pin, in order, until their queue has room, and ``desc_ready`` is low
+while the pin stage is full. A lane's entry is freed when the lane starts that run, and an output entry
 when the encoder takes the job's output start, which happens when the job's
 first merged key or its end reaches the encoder. The output descriptor
 closes the job. The dispatcher never sends an engine more than

@@ -12,6 +12,7 @@ package engine_case_pkg;
   localparam int JOB_DEPTH       = (32 / FAN_IN > 4) ? 4 : 32 / FAN_IN;
   localparam int OVER_READ_UNITS = 16;
   localparam int MAX_BEATS       = 32;
+  localparam int PIN_BEATS       = 2;
   localparam int BLOCK_KEYS      = 128;
   localparam int ERROR_LIMIT     = 20;
 
@@ -56,6 +57,7 @@ package engine_case_pkg;
   int done_stall_pct   = 0;
   bit done_stretches   = 1'b0;
   bit done_hold        = 1'b0;
+  bit write_hold       = 1'b0;
   int ack_delay_min    = 1;
   int ack_delay_max    = 8;
   int ack_hold_pct     = 0;

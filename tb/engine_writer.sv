@@ -232,7 +232,7 @@ module engine_writer
       wr_rsp_valid <= ack_showing;
 
       // back-pressure
-      wr_req_ready <= (wr_req_stall_pct == 0) || !random_percent(random_state, wr_req_stall_pct);
+      wr_req_ready <= !write_hold && ((wr_req_stall_pct == 0) || !random_percent(random_state, wr_req_stall_pct));
       if (done_hold) begin
         ctl_done_ready <= 1'b0;
       end else if (done_stretches) begin

@@ -177,6 +177,7 @@ module merge_engine_tb;
   bit [46:0]       feed_queue [$];
   int              feed_gap_pct = 0;
   bit              feed_shuffle = 1'b0;
+  bit              feed_ahead   = 1'b0;
   int              feed_wait    = 0;
   int              feed_jobs    = 0;
   bit              feed_in_job  = 1'b0;
@@ -209,7 +210,8 @@ module merge_engine_tb;
   endtask
 
   // As the dispatcher, the feeder starts a job only while fewer than
-  // JOB_DEPTH sent jobs wait for their result.
+  // JOB_DEPTH sent jobs wait for their result. With feed_ahead it offers
+  // every beat at once, so desc_ready alone keeps the lane queues in bounds.
   always @(posedge clk) begin
     if (!rst_n) begin
       desc_valid  <= 1'b0;
@@ -224,7 +226,7 @@ module merge_engine_tb;
         feed_in_job = !desc_last;
         if (feed_gap_pct > 0 && random_percent(feed_random, feed_gap_pct)) feed_wait = random_range(feed_random, 1, 6);
       end
-      feed_hold = !feed_in_job && !(desc_valid && !desc_ready) && feed_jobs - results_taken >= JOB_DEPTH;
+      feed_hold = !feed_ahead && !feed_in_job && !(desc_valid && !desc_ready) && feed_jobs - results_taken >= JOB_DEPTH;
 
       if (feed_wait > 0) begin
         feed_wait--;
@@ -258,6 +260,8 @@ module merge_engine_tb;
   bit              first_pending = 1'b0;
 
   int              lane_taken [FAN_IN];
+  int              lane_beat  [FAN_IN][$];
+  int              beats_taken    = 0;
   int              out_taken      = 0;
   int              partial_beats  = 0;
   int              results_shown  = 0;
@@ -290,6 +294,8 @@ module merge_engine_tb;
     automatic int lane          = int'(desc_data[38:35]);
     automatic int freed;
     automatic bit sure_room;
+    automatic int excess;
+    automatic int parked_first;
 
     cycle <= cycle + 1;
     high_run = rst_n ? high_run + 1 : 0;
@@ -302,7 +308,11 @@ module merge_engine_tb;
     end
 
     if (!rst_n) begin
-      for (int i = 0; i < FAN_IN; i++) lane_taken[i] = 0;
+      for (int i = 0; i < FAN_IN; i++) begin
+        lane_taken[i] = 0;
+        lane_beat[i].delete();
+      end
+      beats_taken      = 0;
       out_taken        = 0;
       partial_beats    = 0;
       results_shown    = 0;
@@ -327,7 +337,8 @@ module merge_engine_tb;
       // self-test holds the port
       if (bist_busy && bist_busy_before && desc_ready) fail("desc", "desc_ready high while the self-test runs");
 
-      // liveness: a beat whose queue surely has room is taken
+      // liveness: a beat whose queue surely has room is taken, unless an
+      // earlier beat may still wait at the pin for room in its own queue
       if (desc_last) begin
         sure_room = out_taken - results_done < JOB_DEPTH;
       end else if (lane < FAN_IN) begin
@@ -335,6 +346,11 @@ module merge_engine_tb;
         sure_room = lane_taken[lane] - freed < JOB_DEPTH;
       end else begin
         sure_room = 1'b0;
+      end
+      if (out_taken - results_done > JOB_DEPTH) sure_room = 1'b0;
+      for (int i = 0; i < FAN_IN; i++) begin
+        freed = (results_done > start_seen[i]) ? results_done : start_seen[i];
+        if (lane_taken[i] - freed > JOB_DEPTH) sure_room = 1'b0;
       end
       if (desc_valid && !desc_ready && sure_room && !bist_busy && !bist_running) desc_stall++;
       else desc_stall = 0;
@@ -351,15 +367,16 @@ module merge_engine_tb;
         end
       end
 
-      // taken beats: no lane queue may overflow
+      // Taken beats: no lane queue may overflow. The pin stage holds up to
+      // PIN_BEATS beats in order, so a run descriptor beyond its queue's room
+      // may be taken only if it and every later beat fit there. A run counts
+      // as started once the reads allow it (start_bound), an upper bound.
       if (desc_valid && desc_ready) begin
         if (!desc_last) begin
           if (lane >= FAN_IN) begin
             fail("desc", $sformatf("bench sent lane %0d", lane));
           end else begin
-            if (lane_taken[lane] - start_bound[lane] >= JOB_DEPTH)
-              fail("desc", $sformatf("run descriptor of lane %0d taken with %0d runs in its queue (%0d taken, at most %0d started)",
-                                     lane, lane_taken[lane] - start_bound[lane], lane_taken[lane], start_bound[lane]));
+            lane_beat[lane].push_back(beats_taken);
             lane_taken[lane]++;
           end
           partial_beats++;
@@ -367,6 +384,16 @@ module merge_engine_tb;
           out_taken++;
           partial_beats = 0;
         end
+        beats_taken++;
+
+        parked_first = beats_taken;
+        for (int i = 0; i < FAN_IN; i++) begin
+          excess = lane_taken[i] - start_bound[i] - JOB_DEPTH;
+          if (excess > 0 && lane_beat[i][lane_taken[i] - excess] < parked_first) parked_first = lane_beat[i][lane_taken[i] - excess];
+        end
+        if (beats_taken - parked_first > PIN_BEATS)
+          fail("desc", $sformatf("beat %h taken with %0d beats waiting for queue room (lane runs taken %p, at most started %p)",
+                                 desc_data, beats_taken - parked_first, lane_taken, start_bound));
       end
       if (out_taken - results_done > most_held) most_held = out_taken - results_done;
 
@@ -510,6 +537,16 @@ module merge_engine_tb;
         latency_max  = 140;
         beat_shuffle = 1'b1;
         feed_shuffle = 1'b1;
+        feed_ahead   = 1'b1;
+      end
+      "widths": begin
+        case_name    = "widths";
+        latency_min  = 20;
+        latency_max  = 140;
+        beat_shuffle = 1'b1;
+        bunch        = 1'b1;
+        feed_shuffle = 1'b1;
+        feed_ahead   = 1'b1;
       end
       "multijob": begin
         case_name      = "multijob";
@@ -619,6 +656,17 @@ module merge_engine_tb;
         $display("reset with a result waiting");
         reset_engine(16, jobs.size());
         done_hold = 1'b0;
+        wait_results(jobs.size());
+
+        // Reset with the write port held long enough for the tree to stall
+        // and every decoder output buffer to fill
+        reset_engine(16, jobs.size());
+        while (!wr_req_valid) @(negedge clk);
+        write_hold = 1'b1;
+        repeat (random_range(feed_random, 300, 500)) @(negedge clk);
+        $display("reset with the write port held");
+        reset_engine(16, jobs.size());
+        write_hold = 1'b0;
         wait_results(jobs.size());
 
         // reset during the self-test

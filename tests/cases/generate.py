@@ -176,6 +176,106 @@ def mixed_job(rng, low, high, empty_chance=0.0):
     return runs
 
 
+def field_block(rng, first, count, widths, minimum):
+    """Keys of one block whose miniblock widths and minimum delta are exact.
+
+    Every miniblock that holds fields gets one field with its top bit set,
+    and one field of the block is zero, so the encoder picks exactly these
+    widths and this minimum.
+    """
+    fields = []
+    for index in range(1, count):
+        width = widths[index // 32]
+        fields.append(rng.getrandbits(width) if width else 0)
+    for miniblock, width in enumerate(widths):
+        indices = [i for i in range(len(fields)) if (i + 1) // 32 == miniblock]
+        if width and indices:
+            fields[rng.choice(indices)] |= 1 << (width - 1)
+    if fields and all(fields):
+        spare = [i for i in range(len(fields))
+                 if fields[i] >> (widths[(i + 1) // 32] - 1) == 0]
+        fields[rng.choice(spare)] = 0
+
+    keys = [first & MASK64]
+    for field in fields:
+        keys.append((keys[-1] + minimum + field) & MASK64)
+    return keys
+
+
+def odd_tail_widths(rng, limit):
+    """Key count and widths of a short block whose field bits are 1 mod 64.
+
+    Miniblock 3 holds an odd number of fields at an odd width, so bit 0 of
+    its bit count decides the block's last word.
+    """
+    while True:
+        count = rng.randrange(97, 128, 2)
+        tail = count - 96
+        width3 = rng.randrange(1, limit + 1, 2)
+        width1 = rng.randint(0, limit)
+        width2 = rng.randint(0, limit)
+        width0 = (31 * (1 - 32 * (width1 + width2) - tail * width3)) % 64
+        if width0 <= limit:
+            return count, (width0, width1, width2, width3)
+
+
+def sweep_lane(rng):
+    """Blocks at every stored width from 1 to 64, then an odd short block.
+
+    Below width 48 the block minimum has bit 51 set and the deltas share
+    their two high bytes, so the low bytes alone decide the minimum. Wider
+    blocks keep minimum plus field below 2**64, so no delta wraps.
+    """
+    widths = list(range(1, 65))
+    rng.shuffle(widths)
+    keys = []
+    for block in range(16):
+        group = widths[4 * block:4 * block + 4]
+        if max(group) < 48:
+            minimum = 1 << 51 | rng.getrandbits(46)
+        else:
+            minimum = rng.randrange((1 << 64) - (1 << max(group)) + 1)
+        first = keys[-1] + minimum if keys else rng.getrandbits(64)
+        keys += field_block(rng, first, 128, group, minimum)
+    count, tail = odd_tail_widths(rng, 63)
+    keys += field_block(rng, keys[-1] + 1, count, tail,
+                        rng.randrange((1 << 64) - (1 << max(tail)) + 1))
+    return keys
+
+
+def tail_lane(rng, base):
+    """Sorted keys from base: a few narrow blocks and an odd short block."""
+    keys = []
+    first = base
+    for _ in range(rng.randint(0, 2)):
+        keys += field_block(rng, first, 128, [rng.randint(0, 24) for _ in range(4)],
+                            rng.getrandbits(12))
+        first = keys[-1] + rng.getrandbits(12)
+    count, tail = odd_tail_widths(rng, 30)
+    keys += field_block(rng, first, count, tail, rng.getrandbits(8))
+    return keys
+
+
+def level_lanes(rng, segments, per_segment):
+    """Sorted lanes that share key prefixes and differ below one byte.
+
+    Each segment fixes the bytes above a random level for every lane, so
+    the merge tree's compares are decided at each byte in turn.
+    """
+    prefixes = []
+    for _ in range(segments):
+        level = rng.randrange(8)
+        low = 8 * level + 8
+        prefixes.append((rng.getrandbits(64) >> low << low, low))
+    lanes = []
+    for _ in range(FAN_IN):
+        keys = []
+        for prefix, low in prefixes:
+            keys += [prefix | rng.getrandbits(low) for _ in range(per_segment)]
+        lanes.append(encode_run(sorted(keys)))
+    return lanes
+
+
 # --------------------------------------------------------------
 # Cases
 # --------------------------------------------------------------
@@ -298,6 +398,28 @@ def random_case(name, seed):
     return case
 
 
+def width_sweep():
+    case = Case("widths", 112)
+    rng = case.rng
+
+    # one lane at a time, lane 3 first
+    for lane in reversed(range(FAN_IN)):
+        runs = [None] * FAN_IN
+        runs[lane] = encode_run(sweep_lane(rng))
+        case.add_job(runs)
+
+    # every lane ends on an odd short block
+    for _ in range(8):
+        base = rng.getrandbits(48)
+        case.add_job([encode_run(tail_lane(rng, base + rng.getrandbits(40)))
+                      for _ in range(FAN_IN)])
+
+    # heads equal down to each byte in turn
+    for _ in range(2):
+        case.add_job(level_lanes(rng, 24, 16))
+    return case
+
+
 def top_sustained():
     case = Case("top_sustained", 106)
     rng = case.rng
@@ -354,7 +476,7 @@ def check_contention(case):
 
 def main():
     cases = [edge(), sustained(), one_lane(), virus(), multijob(),
-             random_case("random1", 110), random_case("random2", 111),
+             random_case("random1", 110), random_case("random2", 111), width_sweep(),
              top_sustained(), top_virus(), top_basic(), top_contention()]
 
     print(f"{'case':<16} {'jobs':>4} {'keys':>7} {'bits/key':>8} {'words':>7}")
