@@ -57,7 +57,8 @@ if {$count_run} {
     synthesize -effort low
     report_cell_usage
 } else {
-    synthesize -effort medium
+    # The stages guide the equivalence check and leave the netlist as it is
+    synthesize -effort medium -stages $out_dir/1_synth.stages
     write_netlist -flat $out_dir/1_synth.v
 
     report_results

@@ -17,7 +17,8 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
 #  Place and route
 # --------------------------------------------------------------
 PNR            = laypnr
-PNR_RUN        = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
+PNR_RUN        = HOOK_DIR=tools/hooks $(PNR) -exit -no_splash -no_init -threads $(THREADS)
+PNR_HOOKS      = $(wildcard tools/hooks/*.tcl)
 
 # --------------------------------------------------------------
 #  Simulation and equivalence
