@@ -9,16 +9,24 @@ LEVELS     := merge_engine merge_top
 
 include tools/tools.mk
 include flow/settings.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 STAMP   := python3 flow/stamp.py
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
+
+# A stage's stamp takes only the sections of the level's settings that it reads
+settings = $(foreach section,$(2),flow/$(1).cfg@$(section))
 
 # Environment of every layout stage
 stage_env = LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
             LEVEL_CONFIG=flow/$*.cfg FUNC_SDC=constraints/$*.func.sdc SHIFT_SDC=constraints/$*.shift.sdc \
             MACRO_LEFS="$(MACRO_LEFS_$*)" SLOW_LIBS="$(SLOW_LIBS)" MACRO_SLOW_LIBS="$(MACRO_SLOW_$*)"
 
-.PHONY: FORCE all clean place synth check
+# Stages from the clock tree on time both corners in one session
+corner_env = CORNERS="slow fast" FAST_LIBS="$(FAST_LIBS)" MACRO_FAST_LIBS="$(MACRO_FAST_$*)"
+
+.PHONY: FORCE all clean place synth check route gds handoff
 .SECONDARY:
 
 all: place
@@ -26,11 +34,29 @@ all: place
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
+# The top is built on the routed partition's views, and make reads which
+# views stand before it starts, so each level is routed by a make of its own.
+route:
+	$(MAKE) route-merge_engine
+	$(MAKE) route-merge_top
+
+gds:
+	$(MAKE) gds-merge_engine
+	$(MAKE) gds-merge_top
+
+handoff:
+	$(MAKE) handoff-merge_engine
+	$(MAKE) handoff-merge_top
+
 synth-%:     $(BUILD_ROOT)/%/1_synth.v $(BUILD_ROOT)/%/1_synth.units.log ;
 floorplan-%: $(BUILD_ROOT)/%/2_floorplan.odb ;
 pdn-%:       $(BUILD_ROOT)/%/3_pdn.odb ;
 scan-%:      $(BUILD_ROOT)/%/4_scan.odb ;
 place-%:     $(BUILD_ROOT)/%/5_place.odb $(BUILD_ROOT)/%/5_place.png $(BUILD_ROOT)/%/1_synth.units.log ;
+cts-%:       $(BUILD_ROOT)/%/6_cts.odb ;
+route-%:     $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.png ;
+gds-%:       $(BUILD_ROOT)/%/6_final.gds ;
+handoff-%:   $(HANDOFF)/%/manifest.txt ;
 abstract-merge_engine: $(ABSTRACT)/merge_engine.lef ;
 check: $(addprefix check-,$(LEVELS))
 
@@ -68,7 +94,7 @@ $(BUILD_ROOT)/%/1_synth.units.log: $(BUILD_ROOT)/%/1_synth.v
 #  Floorplan, power grid and scan
 # --------------------------------------------------------------
 $(BUILD_ROOT)/%/2_floorplan.stamp: $(BUILD_ROOT)/%/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/floorplan.tcl flow/common.tcl flow/layout_data.py $(FLOORPLAN_PY_$*) flow/$*.cfg \
+	@$(STAMP) $@ $< flow/floorplan.tcl flow/common.tcl flow/layout_data.py $(FLOORPLAN_PY_$*) $(call settings,$*,floorplan taps) \
 	  constraints/$*.func.sdc $(MACRO_LEFS_$*) $(TOOL_FILES)
 
 $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.stamp
@@ -77,13 +103,13 @@ $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.stamp
 	$(stage_env) $(PNR_RUN) flow/floorplan.tcl > $(@D)/2_floorplan.log 2>&1
 
 $(BUILD_ROOT)/%/3_pdn.stamp: $(BUILD_ROOT)/%/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/power.tcl $(wildcard flow/pdn_*.tcl) flow/$*.cfg
+	@$(STAMP) $@ $< flow/power.tcl $(wildcard flow/pdn_*.tcl) $(call settings,$*,power)
 
 $(BUILD_ROOT)/%/3_pdn.odb: $(BUILD_ROOT)/%/3_pdn.stamp
 	$(stage_env) $(PNR_RUN) flow/power.tcl > $(@D)/3_pdn.log 2>&1
 
 $(BUILD_ROOT)/%/4_scan.stamp: $(BUILD_ROOT)/%/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/scan_swap.tcl flow/$*.cfg
+	@$(STAMP) $@ $< flow/scan_swap.tcl $(call settings,$*,scan)
 
 $(BUILD_ROOT)/%/4_scan.odb: $(BUILD_ROOT)/%/4_scan.stamp
 	$(stage_env) $(PNR_RUN) flow/scan_swap.tcl > $(@D)/4_scan.log 2>&1
@@ -92,7 +118,7 @@ $(BUILD_ROOT)/%/4_scan.odb: $(BUILD_ROOT)/%/4_scan.stamp
 #  Placement
 # --------------------------------------------------------------
 $(BUILD_ROOT)/%/5_place.stamp: $(BUILD_ROOT)/%/4_scan.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl flow/$*.cfg constraints/$*.func.sdc
+	@$(STAMP) $@ $< flow/place.tcl flow/stitch.tcl $(call settings,$*,floorplan scan placement) constraints/$*.func.sdc
 
 $(BUILD_ROOT)/%/5_place.odb: $(BUILD_ROOT)/%/5_place.stamp
 	$(stage_env) $(PNR_RUN) flow/place.tcl > $(@D)/5_place.log 2>&1
@@ -102,24 +128,92 @@ $(BUILD_ROOT)/%/5_place.png: $(BUILD_ROOT)/%/5_place.odb
 	DEF=$(@D)/5_place.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/5_place.png.log 2>&1
 
 # --------------------------------------------------------------
-#  Partition abstract
+#  Clock tree
+# --------------------------------------------------------------
+$(BUILD_ROOT)/%/6_cts.stamp: $(BUILD_ROOT)/%/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/report.tcl $(call settings,$*,floorplan placement clock) constraints/$*.func.sdc \
+	  $(MACRO_FAST_$*) $(PNR_HOOKS)
+
+$(BUILD_ROOT)/%/6_cts.odb: $(BUILD_ROOT)/%/6_cts.stamp
+	rm -f $(@D)/figures.txt
+	$(stage_env) $(corner_env) $(PNR_RUN) flow/cts.tcl > $(@D)/6_cts.log 2>&1 \
+	  || { tail -20 $(@D)/6_cts.log; exit 1; }
+
+# --------------------------------------------------------------
+#  Routing
+# --------------------------------------------------------------
+$(BUILD_ROOT)/%/7_route.stamp: $(BUILD_ROOT)/%/6_cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl flow/report.tcl $(call settings,$*,placement clock routing) constraints/$*.func.sdc \
+	  $(PNR_HOOKS)
+
+$(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/7_route.stamp
+	$(stage_env) $(corner_env) $(PNR_RUN) flow/route.tcl > $(@D)/7_route.log 2>&1 \
+	  || { tail -20 $(@D)/7_route.log; exit 1; }
+
+$(BUILD_ROOT)/%/6_final.png: $(BUILD_ROOT)/%/6_final.odb
+	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*)" \
+	DEF=$(@D)/6_final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/6_final.png.log 2>&1
+
+# --------------------------------------------------------------
+#  GDS
+# --------------------------------------------------------------
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD_ROOT)/merge_top/6_final.gds: $(BUILD_ROOT)/merge_engine/6_final.gds
+
+$(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(@D)/6_final.def --tech $(LAYER_MAP) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*) \
+	  --gds $(CELL_GDS) $(PARTITION_GDS_$*) --black-box $(SRAMS) --out $@ > $(@D)/6_final.gds.log 2>&1 \
+	  || { tail -20 $(@D)/6_final.gds.log; exit 1; }
+
+# --------------------------------------------------------------
+#  Views
 # --------------------------------------------------------------
 # The views are written one corner a session, from an SDC without the
 # driving cells, or every arc would carry the clock port's driver.
-$(ABSTRACT)/merge_engine.sdc: constraints/merge_engine.func.sdc
+$(BUILD_ROOT)/%/views.sdc: constraints/%.func.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(ABSTRACT)/merge_engine.lef: $(BUILD_ROOT)/merge_engine/5_place.odb $(ABSTRACT)/merge_engine.sdc flow/abstract.tcl
+corner_views = \
 	for corner in slow fast typical; do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; esac; \
-	  LEVEL=merge_engine BUILD_DIR=$(BUILD_ROOT)/merge_engine PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	  LEVEL_CONFIG=flow/merge_engine.cfg FUNC_SDC=$(ABSTRACT)/merge_engine.sdc MACRO_LEFS="$(SRAM_LEFS)" \
-	  SLOW_LIBS="$$libs" MACRO_SLOW_LIBS="$(SRAM_LIBS)" CORNER=$$corner OUT_DIR=$(@D) \
-	  $(PNR_RUN) flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || exit 1; \
+	  case $$corner in \
+	    slow)    libs="$(SLOW_LIBS)";    macro_libs="$(MACRO_SLOW_$(1))";; \
+	    fast)    libs="$(FAST_LIBS)";    macro_libs="$(MACRO_FAST_$(1))";; \
+	    typical) libs="$(TYPICAL_LIBS)"; macro_libs="$(MACRO_TYPICAL_$(1))";; \
+	  esac; \
+	  LEVEL=$(1) STAGE=$(2) CORNER=$$corner OUT_DIR=$(3) \
+	  BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  LEVEL_CONFIG=flow/$(1).cfg FUNC_SDC=$(BUILD_ROOT)/$(1)/views.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  SLOW_LIBS="$$libs" MACRO_SLOW_LIBS="$$macro_libs" \
+	  $(PNR_RUN) flow/views.tcl > $(3)/views_$$corner.log 2>&1 || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
 	done
+
+# The top is built on the partition's routed views once the partition is
+# routed, and on its placed views before that.
+ABSTRACT_STAGE := $(if $(wildcard $(BUILD_ROOT)/merge_engine/6_final.odb),6_final,5_place)
+
+VIEW_FILES := flow/views.tcl flow/report.tcl flow/common.tcl
+
+$(ABSTRACT)/merge_engine.lef: $(BUILD_ROOT)/merge_engine/$(ABSTRACT_STAGE).odb $(BUILD_ROOT)/merge_engine/views.sdc $(VIEW_FILES)
+	mkdir -p $(@D)
+	$(call corner_views,merge_engine,$(ABSTRACT_STAGE),$(@D))
+	echo $(ABSTRACT_STAGE) > $(@D)/stage.txt
 
 $(ABSTRACT)/merge_engine_slow.lib $(ABSTRACT)/merge_engine_fast.lib $(ABSTRACT)/merge_engine_typical.lib: $(ABSTRACT)/merge_engine.lef ;
 
+# --------------------------------------------------------------
+#  Hand-off
+# --------------------------------------------------------------
+$(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/views.sdc $(VIEW_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call corner_views,$*,6_final,$(@D))
+	cp $(BUILD_ROOT)/$*/6_final.gds $(@D)/$*.gds
+	cp $(BUILD_ROOT)/$*/6_final.v $(@D)/$*.v
+	cd $(@D) && sha256sum $*.gds $*.lef $*.v $*.sdc $*_*.lib $*_*.spef > manifest.txt
+
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS)) $(HANDOFF)

@@ -32,8 +32,32 @@ foreach vt {R L SL} {
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
-    read_liberty $lib
+
+# Stages from the clock tree on time the slow and fast corners together
+set corners {}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    set corners $::env(CORNERS)
+}
+if {[llength $corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set prefix [string toupper $corner]
+        foreach lib [concat $::env(${prefix}_LIBS) $::env(MACRO_${prefix}_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+# A tool's own settings for a step come from a hook script of that name, if
+# the tool include names a hook folder and the folder has one
+proc run_hook {name} {
+    if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/$name.tcl]} {
+        uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
+    }
 }
 
 proc load_stage {name} {

@@ -83,7 +83,13 @@ def place(name, cell, x, north):
     macro_w, macro_h = sizes[cell]
     # the macros' pins lie on the M4 tracks when the origin is on a 48 nm step
     y = snap_down(core[3] - macro_h, 0.048) if north else snap_up(core[1], 0.048)
-    places.append((name, snap(core[0] + x, SITE_WIDTH), round(y, 4), 'R0'))
+
+    # Every macro stands at one offset (three sites) from the 432 nm grid on
+    # which sites, M3 and M5 tracks meet. Lanes at other offsets left the router
+    # about 120 markers each between the M4 pin landings and the macro's M4
+    # obstruction.
+    x = snap(core[0] + x, X_GRID) + 3 * SITE_WIDTH
+    places.append((name, round(x, 4), round(y, 4), 'R0'))
     return macro_w
 
 

@@ -67,8 +67,14 @@ with open(args.out + '/macros.tcl', 'w') as out:
     x = snap(core[0] + spine_w, 0.054)
     for index, name in enumerate(partitions):
         y = core[3] - part_h - index * (part_h + channel)
+        # The partition's M4 and M6 pins meet the top's tracks only on a 192 nm
+        # step, the common multiple of the two pitches. On the M4 step alone the
+        # router found no access to the M6 pins of five partitions.
+        y -= y % 0.192
+        if y < core[1]:
+            y += 0.192
         out.write('place_macro -macro_name {%s} -location {%g %g} -orientation R0 -exact\n'
-                  % (name, x, round(y - y % 0.048, 4)))
+                  % (name, x, round(y, 4)))
 
 # --------------------------------------------------------------
 #  Pins

@@ -1,6 +1,6 @@
 # ==============================================================
 #  picture.tcl
-#  Layout picture of a placed level
+#  Layout picture of a level
 # ==============================================================
 foreach lef $::env(LEFS) {
     read_lef $lef
@@ -16,4 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.2 $::env(IMAGE)
+set resolution 0.2
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)

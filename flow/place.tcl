@@ -10,6 +10,49 @@ set_routing_layers -signal [dict get $cfg MIN_LAYER]-[dict get $cfg MAX_LAYER]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 
 # --------------------------------------------------------------
+#  Passages between staggered macros
+# --------------------------------------------------------------
+# Where a north and a south macro stand corner to corner, the wires between
+# the two halves of the strip all pass through the gap between the corners,
+# and with cells there the router was left with markers it could not clear.
+# Global placement keeps the gap free. The blockage is soft because the taps
+# in it are fixed, and a partial one fails the placement check on them.
+if {[dict exists $cfg PASSAGE_REACH]} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {[dict get $cfg PASSAGE_MARGIN] * $unit}]
+    set reach [expr {[dict get $cfg PASSAGE_REACH] * $unit}]
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach north $macros {
+        foreach south $macros {
+            lassign $north nx1 ny1 nx2 ny2
+            lassign $south sx1 sy1 sx2 sy2
+            if {$ny1 <= $sy2} {
+                continue
+            }
+            if {$nx2 <= $sx1 && $sx1 - $nx2 <= $reach} {
+                set x1 $nx2
+                set x2 $sx1
+            } elseif {$sx2 <= $nx1 && $nx1 - $sx2 <= $reach} {
+                set x1 $sx2
+                set x2 $nx1
+            } else {
+                continue
+            }
+            set region [lmap value [list [expr {$x1 - $margin}] [expr {$sy2 - $margin}] \
+                [expr {$x2 + $margin}] [expr {$ny1 + $margin}]] {expr {double($value) / $unit}}]
+            create_blockage -region $region -soft
+            puts "place: passage kept free at [format {%.1f %.1f %.1f %.1f} {*}$region]"
+        }
+    }
+}
+
+# --------------------------------------------------------------
 #  Global placement and scan
 # --------------------------------------------------------------
 global_placement -density [dict get $cfg PLACE_DENSITY] -skip_io

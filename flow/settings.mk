@@ -7,6 +7,8 @@
 #  Kit
 # --------------------------------------------------------------
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+HANDOFF      := $(BUILD_ROOT)/handoff
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 
@@ -48,3 +50,4 @@ MACRO_SLOW_merge_top      := $(ABSTRACT)/merge_engine_slow.lib
 MACRO_FAST_merge_top      := $(ABSTRACT)/merge_engine_fast.lib
 MACRO_TYPICAL_merge_top   := $(ABSTRACT)/merge_engine_typical.lib
 BLACKBOX_merge_top        := merge_engine
+PARTITION_GDS_merge_top   := $(BUILD_ROOT)/merge_engine/6_final.gds

@@ -1,0 +1,77 @@
+# ==============================================================
+#  route.tcl
+#  Global and detailed routing, fill and final database
+# ==============================================================
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+
+load_stage 6_cts
+set ::clock_tree_built 1
+read_mode_sdc
+set_routing_layers -signal [dict get $cfg MIN_LAYER]-[dict get $cfg MAX_LAYER]
+set_dont_use [dict get $cfg DONT_USE]
+
+run_hook route_setup
+
+# The platform gives the supply-only layers no resistance
+foreach {layer resistance} [dict get $cfg SUPPLY_LAYER_RC] {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+
+# --------------------------------------------------------------
+#  Global route
+# --------------------------------------------------------------
+global_route -congestion_report_file $build/7_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# --------------------------------------------------------------
+#  Repair on global routes
+# --------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin [dict get $cfg SETUP_MARGIN]
+repair_timing -hold -hold_margin [dict get $cfg HOLD_MARGIN]
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build/7_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+report_clocks
+
+# --------------------------------------------------------------
+#  Antennas
+# --------------------------------------------------------------
+if {[check_antennas] > 0} {
+    repair_antennas -jumper_only
+}
+
+# --------------------------------------------------------------
+#  Detailed route
+# --------------------------------------------------------------
+detailed_route -output_drc $build/7_route_drc.rpt -verbose 1
+set route_markers [count_markers $build/7_route_drc.rpt]
+run_hook route_cleanup
+puts "route: $route_markers router violations"
+check_antennas -report_file $build/7_route_antenna.rpt
+write_db $build/7_route.odb
+write_def $build/7_route.def
+
+# --------------------------------------------------------------
+#  Fill
+# --------------------------------------------------------------
+filler_placement [dict get $cfg FILL_CELLS]
+global_connect
+check_placement -verbose
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# --------------------------------------------------------------
+#  Extracted timing
+# --------------------------------------------------------------
+# Extraction drops the router's patches, so it follows every write
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_stage route
+report_clocks
