@@ -26,7 +26,7 @@ stage_env = LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* PLATFORM_DIR=$(PLATFORM_DIR) THR
 # Stages from the clock tree on time both corners in one session
 corner_env = CORNERS="slow fast" FAST_LIBS="$(FAST_LIBS)" MACRO_FAST_LIBS="$(MACRO_FAST_$*)"
 
-.PHONY: FORCE all clean place synth check route gds handoff
+.PHONY: FORCE all clean place synth check check-fault route gds handoff ci ci-gate ci-early ci-function signoff
 .SECONDARY:
 
 all: place
@@ -214,6 +214,39 @@ $(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.o
 	cp $(BUILD_ROOT)/$*/6_final.gds $(@D)/$*.gds
 	cp $(BUILD_ROOT)/$*/6_final.v $(@D)/$*.v
 	cd $(@D) && sha256sum $*.gds $*.lef $*.v $*.sdc $*_*.lib $*_*.spef > manifest.txt
+
+# --------------------------------------------------------------
+#  Integration and sign-off
+# --------------------------------------------------------------
+# The sign-off configurations read the default build folder
+SIGNOFF     ?= signoff
+SIGNOFF_OUT := build/signoff
+
+ci: route ci-gate check check-fault equiv equiv-fault-merge_engine scan-sim xprop scan-sim-fault xprop-fault ci-early ci-function
+
+ci-gate:
+	python3 flow/flow_gate.py --build $(BUILD_ROOT) $(LEVELS)
+	python3 tests/flow/gate_fault.py --build $(BUILD_ROOT)
+
+# The floorplan check must fail on a damaged copy of the placed partition
+check-fault: $(BUILD_ROOT)/merge_engine/5_place.odb
+	python3 tests/flow/damage_def.py $(BUILD_ROOT)/merge_engine/5_place.def $(BUILD_ROOT)/merge_engine/5_place.damaged.def
+	! python3 flow/check_floorplan.py --def $(BUILD_ROOT)/merge_engine/5_place.damaged.def \
+	  --config flow/merge_engine.cfg --level merge_engine --lef $(CELL_LEFS) $(MACRO_LEFS_merge_engine)
+
+ci-early:
+	$(SIGNOFF) run signoff/merge_engine.toml --early build/merge_engine/5_place.def --out $(SIGNOFF_OUT)/early_merge_engine
+	$(SIGNOFF) run signoff/merge_top.toml --early build/merge_top/5_place.def --out $(SIGNOFF_OUT)/early_merge_top
+
+ci-function:
+	$(SIGNOFF) run signoff/merge_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_merge_engine
+	$(SIGNOFF) run signoff/merge_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_merge_top
+
+# Every level from a clean checkout to GDS, then the whole sign-off run and
+# the project's own checks
+signoff: route gds handoff check equiv scan-sim xprop
+	$(SIGNOFF) run signoff/merge_engine.toml --out $(SIGNOFF_OUT)/merge_engine
+	$(SIGNOFF) run signoff/merge_top.toml --out $(SIGNOFF_OUT)/merge_top
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS)) $(HANDOFF)

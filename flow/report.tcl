@@ -81,3 +81,23 @@ proc count_markers {path} {
     close $channel
     return $count
 }
+
+# Figures that the integration gate reads: unconstrained endpoints and
+# unrouted signal nets. Markers go between begin and end lines.
+proc report_gate {} {
+    puts "gate: check_setup begin"
+    check_setup -verbose
+    puts "gate: check_setup end"
+
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins > 1 && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts "gate: unrouted $unrouted"
+}

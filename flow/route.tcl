@@ -75,3 +75,4 @@ write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 report_stage route
 report_clocks
+report_gate

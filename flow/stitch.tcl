@@ -37,27 +37,46 @@ proc port_net {block port} {
     return $net
 }
 
-# An input that the RTL tied off is freed, and a tie cell left driving nothing goes
+# A net left with no reader loses its driver when that is a tie or a buffer,
+# and so on up the buffer chain. The RTL ties the scan outputs low through
+# port buffers, which would otherwise stay on nets named like the ports.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set drivers [$net getITerms]
+        if {[llength $drivers] != 1} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set master [[$inst getMaster] getName]
+        set next "NULL"
+        if {[string match BUF* $master]} {
+            set next [[$inst findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            return
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# An input that the RTL tied off is freed
 proc free_input {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
         return
     }
     $iterm disconnect
-    set readers 0
-    foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-            incr readers
-        }
-    }
-    if {$readers == 0 && [llength [$net getBTerms]] == 0} {
-        foreach other [$net getITerms] {
-            if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$other getInst]
-            }
-        }
-        odb::dbNet_destroy $net
-    }
+    remove_dead_drivers $net
 }
 
 proc free_output_port {block port} {
@@ -65,13 +84,7 @@ proc free_output_port {block port} {
     set net [$term getNet]
     if {$net ne "NULL"} {
         $term disconnect
-        if {[llength [$net getITerms]] == 1} {
-            set driver [lindex [$net getITerms] 0]
-            if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$driver getInst]
-                odb::dbNet_destroy $net
-            }
-        }
+        remove_dead_drivers $net
     }
     return $term
 }
