@@ -56,8 +56,11 @@ endef
 .PHONY: equiv
 equiv: $(addprefix equiv-,$(LEVELS))
 
-equiv-%: $(BUILD_ROOT)/%/5_place.odb
-	$(call equiv_run,$*,$(BUILD_ROOT)/$*/5_place.v,$(BUILD_ROOT)/$*/equiv)
+# The last netlist of the flow: routed, or placed when routing is not asked for
+EQUIV_STAGE ?= 6_final
+
+equiv-%: $(BUILD_ROOT)/%/$(EQUIV_STAGE).odb
+	$(call equiv_run,$*,$(BUILD_ROOT)/$*/$(EQUIV_STAGE).v,$(BUILD_ROOT)/$*/equiv)
 	@grep -q "Verdict:" $(BUILD_ROOT)/$*/equiv/eqcheck.out && test "$$(cat $(BUILD_ROOT)/$*/equiv/eqcheck.rc)" = 0
 
 # --------------------------------------------------------------
