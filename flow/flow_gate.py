@@ -103,9 +103,16 @@ def gate_level(build, level):
             items[f"flow_drc_{level}"] = f"{markers[-1]} router markers"
         if int(unrouted[-1]):
             items[f"flow_unrouted_{level}"] = f"{unrouted[-1]} unrouted nets"
-        warnings = [line for line in block.group(1).splitlines() if line.strip() and "ODB-" not in line]
-        if warnings:
-            items[f"flow_unconstrained_{level}"] = warnings[0].strip()
+        # A forwarded clock on an output port carries no output delay: its
+        # own data counts from it
+        forwarded = set()
+        sdc = Path("constraints") / f"{level}.func.sdc"
+        if sdc.exists():
+            forwarded = set(re.findall(r"create_generated_clock .*\[get_ports (\S+?)\]", sdc.read_text()))
+        lines = [line for line in block.group(1).splitlines() if line.strip() and "ODB-" not in line]
+        named = [line.strip() for line in lines if not line.startswith("Warning")]
+        if any(name not in forwarded for name in named) or (lines and not named):
+            items[f"flow_unconstrained_{level}"] = " ".join(line.strip() for line in lines)
     return stage, items
 
 

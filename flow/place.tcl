@@ -61,6 +61,10 @@ source [file dirname [info script]]/stitch.tcl
 # --------------------------------------------------------------
 #  Repair and legalization
 # --------------------------------------------------------------
+# Every switching port meets a buffer of its own, so that the drive and load
+# given at the pin see one kit cell and not the logic behind it
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 set_max_fanout [dict get $cfg MAX_FANOUT] [current_design]
 repair_design

@@ -22,4 +22,8 @@ Run   Level            Stage        WNS, ps   TNS, ns    Hold, ps Overflow  DRC 
 R001  merge_engine     synthesis    -208      -343       --       --        --    19,636      r001_trial_synthesis.rst
 R002  merge_engine     placement    -327      -198       --       --        --    16,534      r002_first_placement.rst
 R002  merge_top        placement    -860      -740       --       --        --    --          r002_first_placement.rst
+R003  merge_engine     placement    -152      -24        --       --        --    --          r003_rtl_timing.rst
+R003  merge_top        placement    -197      -58        --       --        --    --          r003_rtl_timing.rst
+R004  merge_engine     route        -1        -0.001     -0.4     0         0     15,131      r004_first_route.rst
+R004  merge_top        route        -87       -0.41      0        0         0     11,873      r004_first_route.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
