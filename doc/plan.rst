@@ -163,27 +163,43 @@ and carry no pins. Every port, scan included, is on the west edge on M4 and
 M6. Utilization is standard-cell area (taps included, fill and decap not)
 over the core area less the macro footprints, and its target is 62%.
 
-The table below gives the macro area at ``FAN_IN`` = 8.
+The table below gives the macro area at ``FAN_IN`` = 4.
 
 ===================== ====== =============== ==========
 Macro                 Count  Size, um        Area, um2
 ===================== ====== =============== ==========
-fakeregfile_128x64    8      8.36 x 33.60    2,247
+fakeregfile_128x64    4      8.36 x 33.60    1,124
 fakeram7_128x64       2      16.72 x 21.60   722
 fakeregfile_64x64     1      8.36 x 28.00    234
 fakeregfile_32x46     1      6.08 x 16.80    102
-Total                 12                     3,306
+Total                 8                      2,182
 ===================== ====== =============== ==========
+
+Synthesis gives about 14,700 um2 of cells. At 62% the core needs
+14,700 / 0.62 + 2,182 = 25,900 um2, which a 5:1 strip holds at about
+360 x 72 um. The floorplan rounds this to the row and track grids and
+adds the margins for the pins and the power ring, giving a die of
+355.97 x 75.60 um (4.7:1). The table below compares the outline with the
+plan's first estimate at ``FAN_IN`` = 8.
+
+========================== ============== ==============
+Item                       First estimate This build
+========================== ============== ==============
+Fan-in                     8              4
+Cell area, um2             6,700          14,700
+Macro area, um2            3,306          2,182
+Die, um                    266 x 53       355.97 x 75.60
+========================== ============== ==============
 
 The west end holds the port registers, the fetcher with its staging buffer,
 the descriptor queue, and the encoder with its two block stores and the
-write buffer. The eight lane buffers stand east of it, alternating against
+write buffer. The lane buffers stand east of it, alternating against
 the north and south edges with their pins facing west, each with its
-decoder beside it. Each leaf node of the tree sits between its lane pair,
-each level-2 node between its two leaves, and the root in the middle of the
-lane section between lanes 3 and 4. The root's output reaches the encoder
-through three register stages. The read-response bus runs east along the
-strip with a register stage about every 100 um.
+decoder's logic in the rows beside it. The floorplan script places the
+macros and pins only; the decoders and the tree are left to the placer,
+with no guide, and are not checked against the plan's positions. The
+root's output reaches the encoder through three register stages, and each
+lane buffer's write data leaves the staging through a register of its own.
 
 The west end therefore carries the densest wiring, and the decoders and
 buffers next to it carry most of the virus current.
@@ -240,7 +256,7 @@ alternating, over the whole die.
 
 Macro power is added at the Requirements' estimates: 2.0 mW per 128x64
 1R1W, 1.5 mW per 64x64 1R1W, 1.2 mW per 128x64 single-port and 0.4 mW per
-32x46, which is 20.3 mW per engine at ``FAN_IN`` = 8.
+32x46, which is 12.3 mW per engine at ``FAN_IN`` = 4 (20.3 mW at 8).
 
 Static drop scales with current, so the 3% limit at 1.25 times virus power
 is 2.4% at the virus power that sign-off computes, and the 2% limit at clock
@@ -271,5 +287,13 @@ words takes about 1,300 cycles.
 ========
 
 ``FAN_IN`` sets the lane count and the macro count (``4 + FAN_IN`` per
-engine). The first synthesis at 8 is counted, and ``FAN_IN`` is then set
-within 4 to 10 to come nearest 47,000 cells per partition.
+engine). The first synthesis counted 114,066 cells at 8, 99,504 at 6 and
+84,713 at 4, against an estimate of 47,000. ``FAN_IN`` is therefore 4, the
+value in the accepted range of 4 to 10 that comes nearest the estimate. The
+fetcher's 32-beat staging (section 2.3) does not shrink with the fan-in,
+and ASAP7's flops have no enable, so every held register bit also costs a
+multiplexer. The top's own logic is about 56,500 cells against an estimate
+of 32,000, most of it 256-bit beat storage in the crossbar.
+
+The top's die is 454.90 x 479.52 um, with a spine 90 um wide and channels
+of 4.32 um between the partitions.
