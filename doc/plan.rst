@@ -297,3 +297,13 @@ of 32,000, most of it 256-bit beat storage in the crossbar.
 
 The top's die is 454.90 x 479.52 um, with a spine 90 um wide and channels
 of 4.32 um between the partitions.
+
+8 RTL freeze
+============
+
+The RTL of both levels is frozen at commit fc8e158, the last commit that
+changed rtl/. At that commit both testbenches pass in the sign-off
+command's bench check, coverage and mutant checks pass at both levels, and
+the partition's routed netlist passes the command's equivalence, RTL and
+gate-level checks. A later change to rtl/ needs a reason from a report, a
+review or a failing test, and its commit message names it.

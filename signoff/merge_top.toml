@@ -83,6 +83,25 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan, and the chains are stitched after global placement with lockup latches between levels"
 
 # ------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches hold each chain's bit through the clock's high phase where a chain crosses into a partition"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb"]
+reason = "registers are word aligned and every write writes the whole word, so the byte offset and the strobes are ignored, as the interface specification states"
+
+# ------------------------------------------------------------
 # Power workload
 # ------------------------------------------------------------
 

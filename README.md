@@ -48,9 +48,11 @@ early sign-off run on both placed layouts, the equivalence of each level's
 last netlist with its RTL, the scan-shift and four-state reset
 simulations, and the floorplan check.
 
+RTL freeze is declared at commit fc8e158 (doc/plan.rst, section 8).
+
 Open: timing after routing at the top, the last hold picoseconds at the
 partition, the one-lane rate, IR drop, the full sign-off run of the top,
-flat timing across the hierarchy, and RTL freeze. signoff/pending lists
+and flat timing across the hierarchy. signoff/pending lists
 each open item with its figure.
 
 ## Building
