@@ -26,4 +26,5 @@ R003  merge_engine     placement    -152      -24        --       --        --  
 R003  merge_top        placement    -197      -58        --       --        --    --          r003_rtl_timing.rst
 R004  merge_engine     route        -1        -0.001     -0.4     0         0     15,131      r004_first_route.rst
 R004  merge_top        route        -87       -0.41      0        0         0     11,873      r004_first_route.rst
+R005  merge_engine     sign-off     +1.5      0          +4.7     0         0     15,065      r005_partition_signoff.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
