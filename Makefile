@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/settings.mk
 include tools/equiv.mk
 include tools/sim.mk
+include flow/checks.mk
 
 STAMP   := python3 flow/stamp.py
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
@@ -55,6 +56,7 @@ scan-%:      $(BUILD_ROOT)/%/4_scan.odb ;
 place-%:     $(BUILD_ROOT)/%/5_place.odb $(BUILD_ROOT)/%/5_place.png $(BUILD_ROOT)/%/1_synth.units.log ;
 cts-%:       $(BUILD_ROOT)/%/6_cts.odb ;
 route-%:     $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.png ;
+eco-%:       $(BUILD_ROOT)/%/6_final.odb ;
 gds-%:       $(BUILD_ROOT)/%/6_final.gds ;
 handoff-%:   $(HANDOFF)/%/manifest.txt ;
 abstract-merge_engine: $(ABSTRACT)/merge_engine.lef ;
@@ -146,9 +148,20 @@ $(BUILD_ROOT)/%/7_route.stamp: $(BUILD_ROOT)/%/6_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl flow/report.tcl $(call settings,$*,placement clock routing) constraints/$*.func.sdc \
 	  $(PNR_HOOKS)
 
-$(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/7_route.stamp
+$(BUILD_ROOT)/%/7_route.odb: $(BUILD_ROOT)/%/7_route.stamp
 	$(stage_env) $(corner_env) $(PNR_RUN) flow/route.tcl > $(@D)/7_route.log 2>&1 \
 	  || { tail -20 $(@D)/7_route.log; exit 1; }
+
+# --------------------------------------------------------------
+#  ECO
+# --------------------------------------------------------------
+$(BUILD_ROOT)/%/8_eco.stamp: $(BUILD_ROOT)/%/7_route.odb FORCE
+	@$(STAMP) $@ $< $(@D)/7_route.spef flow/eco.tcl flow/report.tcl $(call settings,$*,clock routing eco) \
+	  constraints/$*.func.sdc $(PNR_HOOKS)
+
+$(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/8_eco.stamp
+	$(stage_env) $(corner_env) $(PNR_RUN) flow/eco.tcl > $(@D)/8_eco.log 2>&1 \
+	  || { tail -20 $(@D)/8_eco.log; exit 1; }
 
 $(BUILD_ROOT)/%/6_final.png: $(BUILD_ROOT)/%/6_final.odb
 	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*)" \
@@ -245,8 +258,11 @@ ci-function:
 # Every level from a clean checkout to GDS, then the whole sign-off run and
 # the project's own checks
 signoff: route gds handoff check equiv scan-sim xprop
-	$(SIGNOFF) run signoff/merge_engine.toml --out $(SIGNOFF_OUT)/merge_engine
-	$(SIGNOFF) run signoff/merge_top.toml --out $(SIGNOFF_OUT)/merge_top
+	status=0; \
+	$(SIGNOFF) run signoff/merge_engine.toml --out $(SIGNOFF_OUT)/merge_engine || status=1; \
+	$(SIGNOFF) run signoff/merge_top.toml --out $(SIGNOFF_OUT)/merge_top || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS)) $(HANDOFF)

@@ -18,11 +18,12 @@ import sys
 from pathlib import Path
 
 STAGES = [
+    ("eco", "8_eco.log"),
     ("route", "7_route.log"),
     ("cts", "6_cts.log"),
     ("place", "5_place.log"),
 ]
-EARLY_LOGS = ["2_floorplan.log", "3_pdn.log", "4_scan.log", "5_place.log", "6_cts.log", "7_route.log"]
+EARLY_LOGS = ["2_floorplan.log", "3_pdn.log", "4_scan.log", "5_place.log", "6_cts.log", "7_route.log", "8_eco.log"]
 
 UNMATCHED = re.compile(r"(not found|matches nothing|no such (port|pin|cell|net|clock))", re.IGNORECASE)
 PLACEMENT = re.compile(r"\[ERROR DPL|check_placement.*(fail|violation)|overlap", re.IGNORECASE)
@@ -77,7 +78,7 @@ def gate_level(build, level):
             items[f"flow_supply_{level}"] = f"{log}: {supply[0].strip()}"
 
     text = (folder / dict(STAGES)[stage]).read_text(errors="replace")
-    figures_stage = {"route": "route", "cts": "cts", "place": None}[stage]
+    figures_stage = {"eco": "eco", "route": "route", "cts": "cts", "place": None}[stage]
     if figures_stage:
         figures = last_figures(text, figures_stage)
         if figures is None:
@@ -93,7 +94,7 @@ def gate_level(build, level):
         if float(match[-1]) < 0:
             items[f"flow_setup_{level}"] = f"setup WNS {float(match[-1]):.1f} ps at placement"
 
-    if stage == "route":
+    if stage in ("route", "eco"):
         markers = re.findall(r"^route: (\d+) router violations", text, re.MULTILINE)
         unrouted = re.findall(r"^gate: unrouted (\d+)", text, re.MULTILINE)
         block = re.search(r"^gate: check_setup begin\n(.*?)^gate: check_setup end", text, re.MULTILINE | re.DOTALL)

@@ -65,6 +65,39 @@ source [file dirname [info script]]/stitch.tcl
 # given at the pin see one kit cell and not the logic behind it
 buffer_ports -inputs -outputs
 
+# Timing repair takes a port buffer out again where the path is short of
+# time (desc_valid after the first sign-off run), so each input still
+# reaching logic gets one here, and port buffers are kept
+set port_buffer_cell [dict get $cfg PORT_BUFFER_CELL]
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$term getName]
+    if {$name in {clk scan_en}} {
+        continue
+    }
+    set loads [$net getITerms]
+    set plain [expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+    if {!$plain && [llength $loads] > 0} {
+        set label [string map [list "\[" _ "\]" _] $name]
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+            -buffer_name port_in_$label -net_name port_in_net_$label
+    }
+}
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set_dont_touch [[$iterm getInst] getName]
+        }
+    }
+}
+
 estimate_parasitics -placement
 set_max_fanout [dict get $cfg MAX_FANOUT] [current_design]
 repair_design

@@ -1,6 +1,6 @@
 # ==============================================================
 #  route.tcl
-#  Global and detailed routing, fill and final database
+#  Global and detailed routing and fill
 # ==============================================================
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
@@ -53,8 +53,6 @@ set route_markers [count_markers $build/7_route_drc.rpt]
 run_hook route_cleanup
 puts "route: $route_markers router violations"
 check_antennas -report_file $build/7_route_antenna.rpt
-write_db $build/7_route.odb
-write_def $build/7_route.def
 
 # --------------------------------------------------------------
 #  Fill
@@ -62,17 +60,18 @@ write_def $build/7_route.def
 filler_placement [dict get $cfg FILL_CELLS]
 global_connect
 check_placement -verbose
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/7_route.odb
+write_def $build/7_route.def
 
 # --------------------------------------------------------------
 #  Extracted timing
 # --------------------------------------------------------------
 # Extraction drops the router's patches, so it follows every write
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+write_spef $build/7_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/7_route.spef
+}
 report_stage route
 report_clocks
 report_gate

@@ -1,0 +1,155 @@
+# ==============================================================
+#  eco.tcl
+#  Timing ECO on the routed database
+# ==============================================================
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+
+load_stage 7_route
+set ::clock_tree_built 1
+read_mode_sdc
+set_routing_layers -signal [dict get $cfg MIN_LAYER]-[dict get $cfg MAX_LAYER]
+set_dont_use [dict get $cfg DONT_USE]
+
+run_hook route_setup
+
+foreach {layer resistance} [dict get $cfg SUPPLY_LAYER_RC] {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+
+# The extraction rules hold one corner, so every corner reads the same SPEF
+foreach corner $corners {
+    read_spef -corner $corner $build/7_route.spef
+}
+report_stage routed
+
+set failing 0
+foreach corner $corners {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+        set failing 1
+    }
+}
+
+set block [ord::get_db_block]
+set setup_margin [dict get $cfg ECO_SETUP_MARGIN]
+set hold_margin  [dict get $cfg ECO_HOLD_MARGIN]
+
+# Connections of every net, so that nets whose pins change can be found
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+if {!$failing} {
+    puts "eco: timing met at every corner, routed database passed through"
+    # A copy keeps the date of its source, which make would take as stale
+    foreach kind {odb def spef} {
+        file copy -force $build/7_route.$kind $build/6_final.$kind
+        file mtime $build/6_final.$kind [clock seconds]
+    }
+    set route_markers [count_markers $build/7_route_drc.rpt]
+} else {
+    # ----------------------------------------------------------
+    #  Repair on extracted parasitics
+    # ----------------------------------------------------------
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set pins_before [net_pins $block]
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    # ----------------------------------------------------------
+    #  Legalize new and resized cells
+    # ----------------------------------------------------------
+    set locked {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set entry [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq $entry} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "eco: $changed new, resized or moved cells"
+
+    # ----------------------------------------------------------
+    #  Incremental global and detailed route
+    # ----------------------------------------------------------
+    set pins_after [net_pins $block]
+    set touched 0
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    puts "eco: $touched nets rerouted"
+    global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
+
+    # A pin without an access point (DRT-1231) can stop the router on nets
+    # that the ECO did not touch. Their wires are then destroyed and the
+    # route is run once more from the guides.
+    if {[catch {detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1} message]} {
+        puts "eco: detailed route stopped ($message), all signal wires rerouted"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1
+    }
+    set route_markers [count_markers $build/8_eco_drc.rpt]
+    run_hook route_cleanup
+    check_antennas -report_file $build/8_eco_antenna.rpt
+
+    # ----------------------------------------------------------
+    #  Fill
+    # ----------------------------------------------------------
+    filler_placement [dict get $cfg FILL_CELLS]
+    global_connect
+    check_placement -verbose
+}
+puts "route: $route_markers router violations"
+
+# --------------------------------------------------------------
+#  Final database
+# --------------------------------------------------------------
+write_verilog $build/6_final.v
+if {$failing} {
+    write_db $build/6_final.odb
+    write_def $build/6_final.def
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/6_final.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/6_final.spef
+    }
+}
+report_stage eco
+report_clocks
+report_gate
