@@ -136,6 +136,8 @@ if {[dict exists $cfg PARTITION_CELL]} {
     }}} $partitions]
 }
 set lockup [expr {[dict exists $cfg LOCKUP_CELL] ? [$db findMaster [dict get $cfg LOCKUP_CELL]] : "NULL"}]
+set scan_gate [expr {[dict exists $cfg SCAN_GATE_CELL] ? [$db findMaster [dict get $cfg SCAN_GATE_CELL]] : "NULL"}]
+set enable_port_net [port_net $block scan_en]
 set clock_net [port_net $block clk]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -164,6 +166,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lassign [centre $pin] x y
         $latch setLocation [expr {$x - 2000}] $y
         $latch setPlacementStatus PLACED
+
+        # The chain enters the partition through a gate that scan_en opens, so
+        # in functional mode the partition's scan input stays at 0 as the RTL
+        # ties it, and the chain's toggling stays out of the partition
+        set gate [odb::dbInst_create $block $scan_gate "scan_gate_${chain}_[expr {$crossing - 1}]"]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $enable_port_net
+        set net [odb::dbNet_create $block "[$gate getName]_y"]
+        [$gate findITerm Y] connect $net
+        $gate setLocation [expr {$x - 1000}] $y
+        $gate setPlacementStatus PLACED
         link_to $pin $net
         puts $record "$chain lockup [$latch getName]"
         puts $record "$chain partition [$partition getName] chain $chain"
