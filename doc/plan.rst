@@ -276,7 +276,11 @@ Every flop is a scan flop. A partition has eight chains stitched by
 location, ``scan_in[7:0]`` to ``scan_out[7:0]``, and the top has eight,
 each running through the top's own flops and then the chain of the same
 number in each engine, with a lockup latch where a chain crosses between
-levels.
+levels. Behind each lockup latch an AND gate opened by ``scan_en`` feeds
+the partition's scan input, so that in functional mode the input stays at
+0 as the RTL ties it and the chain does not toggle into the partition. The
+scan flops of ASAP7 drive QN only, so each flop inverts along its chain;
+the chain record that the flow writes gives the inversions.
 
 The self-test of each engine runs a march C- over its ``4 + FAN_IN`` SRAMs
 in parallel. The march has ten operations per word, and the single-port
