@@ -39,20 +39,26 @@ set inputs [get_ports {
     rst_n
     ch*_rd_req_ready ch*_rd_rsp_valid ch*_rd_rsp_data* ch*_rd_rsp_tag* ch*_rd_rsp_beat
     ch*_wr_req_ready ch*_wr_rsp_valid ch*_wr_rsp_tag*
-    axi_aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready
-    axi_arvalid axi_araddr* axi_rready
 }]
 set outputs [get_ports {
     clk_reg_out
     ch*_rd_req_valid ch*_rd_req_addr* ch*_rd_req_tag* ch*_rd_rsp_ready
     ch*_wr_req_valid ch*_wr_req_addr* ch*_wr_req_last ch*_wr_req_data* ch*_wr_req_tag* ch*_wr_rsp_ready
+}]
+set axi_inputs [get_ports {
+    axi_aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready
+    axi_arvalid axi_araddr* axi_rready
+}]
+set axi_outputs [get_ports {
     axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* axi_irq
 }]
 
 set_load 4 $outputs
+set_load 4 $axi_outputs
 set_load 4 $scan_outputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $axi_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
 
 # --------------------------------------------------------------
@@ -72,3 +78,13 @@ set_input_delay  {*}$outside -max 4000 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0    $outputs
+
+# The AXI4-Lite pins belong to the register domain, whose clock arrives
+# through the divider's gate later than the core clock's registers, so they
+# count from that domain's own mean arrival
+set register [at_mean_arrival clk_reg]
+
+set_input_delay  {*}$register -max 4000 $axi_inputs
+set_input_delay  {*}$register -min 0    $axi_inputs
+set_output_delay {*}$register -max 4000 $axi_outputs
+set_output_delay {*}$register -min 0    $axi_outputs

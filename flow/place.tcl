@@ -100,7 +100,13 @@ foreach term [[ord::get_db_block] getBTerms] {
 
 estimate_parasitics -placement
 set_max_fanout [dict get $cfg MAX_FANOUT] [current_design]
+
+# The repair passes by nets that carry a constant, and scan_en is held by
+# case analysis in both modes, so the case is lifted while the repair runs
+# to bring the scan enable tree within the slew limit too
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
