@@ -1,0 +1,150 @@
+# ==============================================================
+#  checks.mk
+#  Own checks of the final layouts
+# ==============================================================
+
+CHECK_DIR     := $(BUILD_ROOT)/checks
+CHECK_THREADS ?= 4
+FLAT_STA       = $(PNR) -exit -no_splash -no_init -threads $(CHECK_THREADS)
+FLAT_RUNS     := func_slow func_fast shift_slow shift_fast
+
+CHECKS := vt-share final-floorplan flat-timing clock-skew ir-clock clock-slew
+
+.PHONY: signoff-checks signoff-checks-fault $(CHECKS) $(addsuffix -fault,$(filter-out clock-slew,$(CHECKS)))
+
+# Every check runs, and the target fails after the last one if any failed
+signoff-checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-checks: PASS"
+
+signoff-checks-fault: $(addsuffix -fault,$(filter-out clock-slew,$(CHECKS)))
+
+# --------------------------------------------------------------
+#  SLVT share
+# --------------------------------------------------------------
+VT_BLOCKS_merge_engine := $(SRAMS)
+VT_BLOCKS_merge_top    := merge_engine
+
+vt-share:
+	python3 flow/checks/vt_share.py --netlist $(BUILD_ROOT)/merge_engine/6_final.v --level merge_engine \
+	  --blocks $(VT_BLOCKS_merge_engine); status=$$?; \
+	python3 flow/checks/vt_share.py --netlist $(BUILD_ROOT)/merge_top/6_final.v --level merge_top \
+	  --blocks $(VT_BLOCKS_merge_top) && exit $$status
+
+vt-share-fault:
+	mkdir -p $(CHECK_DIR)/fault
+	python3 tests/checks/raise_slvt.py $(BUILD_ROOT)/merge_engine/6_final.v $(CHECK_DIR)/fault/vt_share.v
+	! python3 flow/checks/vt_share.py --netlist $(CHECK_DIR)/fault/vt_share.v --level merge_engine \
+	  --blocks $(VT_BLOCKS_merge_engine) > $(CHECK_DIR)/fault/vt_share.log
+	grep -q "miss: SLVT share" $(CHECK_DIR)/fault/vt_share.log
+	@tail -n 1 $(CHECK_DIR)/fault/vt_share.log
+
+# --------------------------------------------------------------
+#  Utilization and channels
+# --------------------------------------------------------------
+FLOORPLAN_LEFS := $(CELL_LEFS) $(SRAM_LEFS) $(ABSTRACT)/merge_engine.lef
+
+final_floorplan = python3 flow/checks/final_floorplan.py --partition-def $(1) --top-def $(2) --lef $(FLOORPLAN_LEFS) \
+  --utilization $(shell sed -n 's/^UTILIZATION *= *//p' flow/merge_engine.cfg)
+
+final-floorplan:
+	$(call final_floorplan,$(BUILD_ROOT)/merge_engine/6_final.def,$(BUILD_ROOT)/merge_top/6_final.def)
+
+final-floorplan-fault:
+	mkdir -p $(CHECK_DIR)/fault
+	python3 tests/checks/damage_final_def.py --partition $(BUILD_ROOT)/merge_engine/6_final.def \
+	  --top $(BUILD_ROOT)/merge_top/6_final.def --out $(CHECK_DIR)/fault
+	! $(call final_floorplan,$(CHECK_DIR)/fault/merge_engine.def,$(CHECK_DIR)/fault/merge_top.def) \
+	  > $(CHECK_DIR)/fault/final_floorplan.log
+	grep -q "miss: utilization" $(CHECK_DIR)/fault/final_floorplan.log
+	grep -q "miss: channel" $(CHECK_DIR)/fault/final_floorplan.log
+	@tail -n 1 $(CHECK_DIR)/fault/final_floorplan.log
+
+# --------------------------------------------------------------
+#  Flat timing, skew and insertion delay
+# --------------------------------------------------------------
+FLAT_LIBS_slow := $(SLOW_LIBS)
+FLAT_LIBS_fast := $(FAST_LIBS)
+
+FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/6_final.v $(BUILD_ROOT)/$(level)/6_final.spef) \
+               flow/checks/flat_timing.tcl
+
+# $(1) mode, $(2) corner, $(3) folder, $(4) partition SPEF
+define flat_session
+	mkdir -p $(3)
+	@echo "flat: $(1) mode, $(2) corner, log in $(3)/$(1)_$(2).log"
+	@MODE=$(1) CORNER=$(2) OUT_DIR=$(3) THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CELL_LIBS="$(FLAT_LIBS_$(2))" SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	PARTITION_NETLIST=$(BUILD_ROOT)/merge_engine/6_final.v PARTITION_SPEF=$(4) \
+	TOP_NETLIST=$(BUILD_ROOT)/merge_top/6_final.v TOP_SPEF=$(BUILD_ROOT)/merge_top/6_final.spef \
+	SDC=constraints/merge_top.$(1).sdc \
+	$(FLAT_STA) flow/checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(3)/$(1)_$(2).log; exit 1; }
+endef
+
+$(CHECK_DIR)/flat/%.figures $(CHECK_DIR)/flat/%.arrivals: $(FLAT_INPUTS) constraints/merge_top.func.sdc constraints/merge_top.shift.sdc
+	$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(@D),$(BUILD_ROOT)/merge_engine/6_final.spef)
+
+FLAT_FILES := $(foreach run,$(FLAT_RUNS),$(CHECK_DIR)/flat/$(run).figures $(CHECK_DIR)/flat/$(run).arrivals)
+
+flat-timing: $(FLAT_FILES)
+	python3 flow/checks/flat_timing.py --dir $(CHECK_DIR)/flat --runs $(FLAT_RUNS)
+
+clock-skew: $(FLAT_FILES)
+	python3 flow/checks/clock_skew.py --dir $(CHECK_DIR)/flat --runs $(FLAT_RUNS)
+
+# One functional session at the slow corner, on a partition SPEF with one
+# loaded net taken out and one leaf clock net loaded a hundredfold
+$(CHECK_DIR)/flat_fault/func_slow.figures: $(FLAT_INPUTS) tests/checks/damage_spef.py
+	mkdir -p $(@D)
+	python3 tests/checks/damage_spef.py $(BUILD_ROOT)/merge_engine/6_final.spef $(@D)/merge_engine.spef
+	$(call flat_session,func,slow,$(@D),$(@D)/merge_engine.spef)
+
+flat-timing-fault: $(CHECK_DIR)/flat_fault/func_slow.figures
+	! python3 flow/checks/flat_timing.py --dir $(<D) --runs func_slow > $(<D)/flat_timing.log
+	grep -q "drivers without parasitics" $(<D)/flat_timing.log
+	@tail -n 1 $(<D)/flat_timing.log
+
+clock-skew-fault: $(CHECK_DIR)/flat_fault/func_slow.figures
+	! python3 flow/checks/clock_skew.py --dir $(<D) --runs func_slow > $(<D)/clock_skew.log
+	grep -q "miss: .* in u_engine" $(<D)/clock_skew.log
+	@tail -n 1 $(<D)/clock_skew.log
+
+# --------------------------------------------------------------
+#  IR drop at clock cells
+# --------------------------------------------------------------
+# The sign-off runs write the pin voltages of each supply on the virus
+# workload at the typical corner, whose supply is 0.7 V.
+IR_SUPPLY             := 0.7
+IR_LIMIT_merge_engine := 0.3
+IR_LIMIT_merge_top    := 1.3
+IR_FAULT_SOURCE       ?= $(SIGNOFF_OUT)/merge_engine/ir
+
+ir_clock = python3 flow/checks/ir_clock.py --level $(1) --def $(BUILD_ROOT)/$(1)/6_final.def --ir $(2) \
+  --supply $(IR_SUPPLY) --limit $(IR_LIMIT_$(1)) $(if $(filter merge_top,$(1)),--partition-cell merge_engine)
+
+ir-clock:
+	$(call ir_clock,merge_engine,$(SIGNOFF_OUT)/merge_engine/ir); status=$$?; \
+	$(call ir_clock,merge_top,$(SIGNOFF_OUT)/merge_top/ir) && exit $$status
+
+ir-clock-fault:
+	python3 tests/checks/damage_ir.py --ir $(IR_FAULT_SOURCE) --supply $(IR_SUPPLY) --out $(CHECK_DIR)/fault/ir
+	! $(call ir_clock,merge_engine,$(CHECK_DIR)/fault/ir) > $(CHECK_DIR)/fault/ir_clock.log
+	grep -q "miss: VDD: .* worst $$(cat $(CHECK_DIR)/fault/ir/damaged.txt) at 3.000%" $(CHECK_DIR)/fault/ir_clock.log
+	@tail -n 1 $(CHECK_DIR)/fault/ir_clock.log
+
+# --------------------------------------------------------------
+#  Clock slew
+# --------------------------------------------------------------
+# Only a set_max_transition -clock_path in a top or partition SDC asks for
+# this check, and none sets one.
+clock-slew:
+	@ls constraints/*.sdc > /dev/null
+	@if grep -l "set_max_transition.*-clock_path" constraints/*.sdc; then \
+	  echo "clock-slew: FAIL, an SDC limits clock slew and no check measures it"; exit 1; \
+	fi
+	@echo "clock-slew: no SDC sets set_max_transition -clock_path, nothing to measure"
