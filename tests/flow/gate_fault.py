@@ -3,8 +3,9 @@
 #  gate_fault.py
 #  Shows the flow gate failing on a damaged route log
 # ==============================================================
-"""Copies the partition's route log with router markers and unrouted nets
-added, runs the gate on the copy, and succeeds only when the gate fails."""
+"""Copies the partition's logs with router markers and unrouted nets added to
+the last stage's, runs the gate on the copy, and succeeds only when the gate
+fails."""
 
 import argparse
 import re
@@ -27,7 +28,10 @@ def main():
     for log in source.glob("*.log"):
         shutil.copy(log, damaged / log.name)
 
-    route_log = damaged / "7_route.log"
+    # The gate reads the last stage that ran
+    route_log = damaged / "8_eco.log"
+    if not route_log.exists():
+        route_log = damaged / "7_route.log"
     text = route_log.read_text(errors="replace")
     text, markers = re.subn(r"^route: \d+ router violations", "route: 12 router violations", text, flags=re.MULTILINE)
     text, unrouted = re.subn(r"^gate: unrouted \d+", "gate: unrouted 3", text, flags=re.MULTILINE)
