@@ -138,7 +138,8 @@ check(not high, 'no signal pin above %s%s' % (expected_top, ' (%s)' % high[0] if
 #  Scan chains
 # --------------------------------------------------------------
 # Each chain is traced from its scan_in port through SI, QN, buffers, lockup
-# latches and partitions to its scan_out port.
+# latches, the scan gates in front of partitions and the partitions to its
+# scan_out port.
 readers = {}
 driven = {}
 for net, terms in nets.items():
@@ -167,6 +168,8 @@ def find_next(net, chain, depth):
         if master == partition_cell and pin == 'scan_in[%d]' % chain:
             return (inst, 'scan_out[%d]' % chain), None
         if re.match(r'(BUF|HB)', master) and pin == 'A':
+            buffers.append(inst)
+        if master == cfg.get('SCAN_GATE_CELL') and pin == 'A':
             buffers.append(inst)
     if depth:
         for inst in buffers:
