@@ -27,4 +27,7 @@ R003  merge_top        placement    -197      -58        --       --        --  
 R004  merge_engine     route        -1        -0.001     -0.4     0         0     15,131      r004_first_route.rst
 R004  merge_top        route        -87       -0.41      0        0         0     11,873      r004_first_route.rst
 R005  merge_engine     sign-off     +1.5      0          +4.7     0         0     15,065      r005_partition_signoff.rst
+R006  merge_top        sign-off     -29       --         -35      0         0     --          r006_top_signoff.rst
+R007  merge_engine     eco          0         0          0        0         0     15,206      r007_grid_and_eco.rst
+R007  merge_top        eco          -29.3     --         0        0         0     --          r007_grid_and_eco.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
