@@ -14,46 +14,55 @@ macros per partition, 48 in all), chosen after the first synthesis
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full
-size, placed, clock-tree built, routed with no router violations, and
-streamed to GDS. The sign-off command has run in full on the partition;
-its open items and the flow's own open items stand in signoff/pending.
-The figures below come from commit 7e8ce5c unless a row names another run.
+size, placed, clock-tree built, routed with no router violations, passed
+through a timing ECO stage, and streamed to GDS. The sign-off command has
+run in full on both levels (runs R005 and R006); their open items, and the
+open items of the project's own checks, stand in signoff/pending. Layout
+figures below come from a clean build of commit ef2f425 (the continuous
+integration run), sign-off figures from the runs named.
 
 ### Targets against measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition, routed | 714 ps | setup met, hold -0.3 ps at FF (flow's extraction) | R004 after margin change |
-| Core clock at SS, top, routed | 714 ps | setup -24.3 ps, hold met (flow's extraction) | R004 after margin change |
-| Register clock | 1428 ps, divided | met at placement and route | R004 |
+| Core clock at SS, partition | 714 ps | met at every corner after routing (flow); +1.5 ps setup, +4.7 ps hold in sign-off | ef2f425; R005 |
+| Core clock at SS, top | 714 ps | setup -29.3 ps after the ECO stage (open) | ef2f425 |
+| Timing across the hierarchy | 714 ps, flat | setup -126.6 ps, hold -59.5 ps (open) | own check, R006 build |
 | Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained` |
 | Rate, one lane winning | 995 keys per 1,000 cycles | 980 (open) | testbench `one_lane` |
 | Rate, top, 31.6 bits a key, six engines | 995 keys per 1,000 cycles | 997 | testbench `sustained` (top) |
-| Partition utilization | 62% | 62.4% placed, 63.7% routed | R002, R004 |
-| Channels between partitions | at most 12 um | 4.32 um | floorplan |
-| SLVT share | at most 28% of cells | 5.6% partition at placement | R003 |
-| Skew in a partition | 60 ps | 44.5 ps between related registers, slow corner, flow's report (own check open) | R004 |
-| Layers | partition M1 to M6, top to M7 | as set in the flow; sign-off `routing` passes at the partition | R004 |
-| Static IR drop, clock cells | see doc/plan.rst section 5 | not yet measured | |
-| Partition cells | 47,000 estimate | 86,995 flat | R003 |
-| Top cells (own logic) | 32,000 estimate | 56,532 flat | R003 |
+| Partition utilization | 62% | 62.4% placed, 63.9% routed | R002; ef2f425 |
+| Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check |
+| SLVT share | at most 28% of cells | 5.5% partition, 7.4% top | own check |
+| Skew in a partition | 60 ps | 25.9 ps SS, 13.7 ps FF | own check |
+| Skew across the hierarchy | 120 ps | 153.6 ps SS (open) | own check |
+| Static IR drop, partition share | 0.6% per rail | 0.27% VDD, 0.39% VSS after the grid rework | R007 |
+| Static IR drop, top share | 1.8% per rail | 14.2% VDD with each partition as a point load (open, see R006) | R006 |
+| IR drop at clock cells | 0.3% partition, 1.3% top | partition 0.40% before the grid rework (open); top cells 1.09% | own check |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | sign-off routing check passes at both levels | R005, R006 |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | R005, R006 |
+| Partition cells | 47,000 estimate | 86,995 flat | ef2f425 |
+| Top cells (own logic) | 32,000 estimate | 56,520 flat | ef2f425 |
+
+SRAM power in the power and IR figures comes from the macros' typical-only
+Liberty and the Requirements' estimates, so those figures are estimates.
 
 ### Closed and open
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review
 table (doc/design_review.rst), the reference model and cases, the RTL of
 both levels, both testbenches with coverage and mutant checks passing, the
-layout flow from synthesis to GDS and hand-off views at both levels, the
-early sign-off run on both placed layouts, the equivalence of each level's
-last netlist with its RTL, the scan-shift and four-state reset
-simulations, and the floorplan check.
+layout flow from synthesis through routing, ECO, GDS and hand-off views at
+both levels, the early sign-off run on both placed layouts, the
+equivalence of each level's routed netlist with its RTL, the scan-shift
+and four-state reset simulations, and the floorplan check. RTL freeze is
+declared at commit fc8e158 (doc/plan.rst, section 8).
 
-RTL freeze is declared at commit fc8e158 (doc/plan.rst, section 8).
-
-Open: timing after routing at the top, the last hold picoseconds at the
-partition, the one-lane rate, IR drop, the full sign-off run of the top,
-and flat timing across the hierarchy. signoff/pending lists
-each open item with its figure.
+Open, each with its figure in signoff/pending: the top's setup after the
+ECO stage, flat timing and skew across the hierarchy, the top's IR drop
+(where the sign-off command loads each partition at one point), clock-cell
+IR on the new partition grid, the one-lane rate, and a second full
+sign-off run of both levels on the current layout.
 
 ## Building
 
