@@ -7,6 +7,8 @@ THREADS    ?= 8
 BUILD_ROOT ?= build
 LEVELS     := merge_engine merge_top
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/settings.mk
 include tools/equiv.mk

@@ -453,7 +453,7 @@ module merge_engine_tb;
   end
 
   // ============================================================
-  // Sequence helpers
+  // Sequence tasks
   // ============================================================
   function automatic void finish_run();
     if (error_count == 0) begin

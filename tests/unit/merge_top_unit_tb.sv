@@ -300,7 +300,7 @@ module merge_top_unit_tb;
   endtask
 
   // ------------------------------------------------------------
-  // Job helpers
+  // Job tasks
   // ------------------------------------------------------------
 
   task automatic program_job(input logic [6:0] tag, input logic [33:0] base);

@@ -175,7 +175,7 @@ module sram_wrapper_tb;
   end
 
   // ----------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // ----------------------------------------------------------
   task automatic idle_functional();
     wen   <= '0;
