@@ -30,4 +30,5 @@ R005  merge_engine     sign-off     +1.5      0          +4.7     0         0   
 R006  merge_top        sign-off     -29       --         -35      0         0     --          r006_top_signoff.rst
 R007  merge_engine     eco          0         0          0        0         0     15,206      r007_grid_and_eco.rst
 R007  merge_top        eco          -29.3     --         0        0         0     --          r007_grid_and_eco.rst
+R008  both             eco          -29.3     --         0        0         0     --          r008_integration_run.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
