@@ -49,12 +49,12 @@ R8   A self-test start during a job          med.  A start is taken only when th
 R9   A completion during ``axi_aresetn``     med.  Jobs, results, self-test results and     top ``rst_reg``
      was lost with the register block.             interrupt flags are core-domain state
                                                    that only ``rst_n`` resets.
-R10  The clock-cell IR limit was not         high  Shares of 0.6% and 1.8% for every cell   IR run record (open)
+R10  The clock-cell IR limit was not         high  Shares of 0.6% and 1.8% for every cell   runs R005 to R007, top open
      shared between levels, and the top's          and 0.3% and 1.3% at clock cells, each
      share was too small.                          judged at its own level.
-R11  The root beside the encoder made a      high  The root sits mid-lane with each node    placement run record
+R11  The root beside the encoder made a      high  The root sits mid-lane with each node    not measured, no guide
      loop hop of 79 to 136 um.                     between its children.
-R12  The flop term held only for SLVT,       med.  Budget per threshold voltage, loops in   placement run record
+R12  The flop term held only for SLVT,       med.  Budget per threshold voltage, loops in   runs R003, R005
      clock-gate setup was not budgeted and         SLVT or LVT, gate enables from flops,
      a leaf's pop reached 350 flops.               and a decoder output buffer with a
                                                    registered ready.

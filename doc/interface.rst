@@ -137,46 +137,46 @@ Every input of the partition is captured by a register beside its pin, and
 every output comes from a register. A ready input also selects the next
 value of its port's output register. The table below lists the ports.
 
-================= ===== ===== ===========================================
-Port              Dir   Width Function
-================= ===== ===== ===========================================
-``clk``           in    1     core clock, 1.4 GHz
-``rst_n``         in    1     core reset
-``desc_valid``    in    1     descriptor beat valid
-``desc_ready``    out   1     descriptor beat taken
-``desc_last``     in    1     beat is the job's output descriptor
-``desc_data``     in    46    run or output descriptor (section 2.2)
-``rd_req_valid``  out   1     read request valid
-``rd_req_ready``  in    1     read request taken
-``rd_req_addr``   out   34    64-byte unit to read
-``rd_req_tag``    out   8     bits 7:4 lane, bits 3:0 buffer slot
-``rd_rsp_valid``  in    1     read beat valid
-``rd_rsp_ready``  out   1     read beat taken
-``rd_rsp_data``   in    256   read beat
-``rd_rsp_tag``    in    8     tag of the request that the beat answers
-``rd_rsp_beat``   in    1     0 for bytes 0 to 31, 1 for bytes 32 to 63
-``wr_req_valid``  out   1     write beat valid
-``wr_req_ready``  in    1     write beat taken
-``wr_req_addr``   out   34    64-byte unit to write, equal on both beats
-``wr_req_last``   out   1     0 on beat 0, 1 on beat 1
-``wr_req_data``   out   256   write beat
-``wr_rsp_valid``  in    1     one 64-byte write acknowledged
-``wr_rsp_ready``  out   1     acknowledgement taken
-``ctl_done_valid`` out  1     job result valid
-``ctl_done_ready`` in   1     job result taken
-``ctl_done_tag``  out   7     job tag
-``ctl_done_len``  out   34    output length in 64-byte units
-``ctl_done_keys`` out   40    output key count
-``ctl_busy``      out   1     a job is held, partly received or running
-``bist_start``    in    1     one-cycle pulse: start the SRAM self-test
-``bist_busy``     out   1     self-test running
-``bist_done``     out   1     one-cycle pulse: self-test finished
-``bist_pass``     out   1     last self-test passed, held until the next start
-``bist_fail_macro`` out 4     first failing macro, 15 when none
-``scan_en``       in    1     scan shift enable
-``scan_in``       in    8     scan chain inputs
-``scan_out``      out   8     scan chain outputs
-================= ===== ===== ===========================================
+===================== ===== ===== ===========================================
+Port                  Dir   Width Function
+===================== ===== ===== ===========================================
+``clk``               in    1     core clock, 1.4 GHz
+``rst_n``             in    1     core reset
+``desc_valid``        in    1     descriptor beat valid
+``desc_ready``        out   1     descriptor beat taken
+``desc_last``         in    1     beat is the job's output descriptor
+``desc_data``         in    46    run or output descriptor (section 2.2)
+``rd_req_valid``      out   1     read request valid
+``rd_req_ready``      in    1     read request taken
+``rd_req_addr``       out   34    64-byte unit to read
+``rd_req_tag``        out   8     bits 7:4 lane, bits 3:0 buffer slot
+``rd_rsp_valid``      in    1     read beat valid
+``rd_rsp_ready``      out   1     read beat taken
+``rd_rsp_data``       in    256   read beat
+``rd_rsp_tag``        in    8     tag of the request that the beat answers
+``rd_rsp_beat``       in    1     0 for bytes 0 to 31, 1 for bytes 32 to 63
+``wr_req_valid``      out   1     write beat valid
+``wr_req_ready``      in    1     write beat taken
+``wr_req_addr``       out   34    64-byte unit to write, equal on both beats
+``wr_req_last``       out   1     0 on beat 0, 1 on beat 1
+``wr_req_data``       out   256   write beat
+``wr_rsp_valid``      in    1     one 64-byte write acknowledged
+``wr_rsp_ready``      out   1     acknowledgement taken
+``ctl_done_valid``    out   1     job result valid
+``ctl_done_ready``    in    1     job result taken
+``ctl_done_tag``      out   7     job tag
+``ctl_done_len``      out   34    output length in 64-byte units
+``ctl_done_keys``     out   40    output key count
+``ctl_busy``          out   1     a job is held, partly received or running
+``bist_start``        in    1     one-cycle pulse: start the SRAM self-test
+``bist_busy``         out   1     self-test running
+``bist_done``         out   1     one-cycle pulse: self-test finished
+``bist_pass``         out   1     last self-test passed, held until the next start
+``bist_fail_macro``   out   4     first failing macro, 15 when none
+``scan_en``           in    1     scan shift enable
+``scan_in``           in    8     scan chain inputs
+``scan_out``          out   8     scan chain outputs
+===================== ===== ===== ===========================================
 
 3.2 Descriptor port
 -------------------
@@ -260,9 +260,9 @@ are lost. The macros are numbered as the table below lists.
 Index                        Macro
 ============================ ============================================
 0                            descriptor queue, 32x46
-1 to ``FAN_IN``              buffer of lane 0 to ``FAN_IN``-1, 128x64
-``FAN_IN``+1, ``FAN_IN``+2   block stores 0 and 1, 128x64 single-port
-``FAN_IN``+3                 write buffer, 64x64
+1 to ``FAN_IN``              buffer of lane 0 to ``FAN_IN`` - 1, 128x64
+``FAN_IN`` + 1 and + 2       block stores 0 and 1, 128x64 single-port
+``FAN_IN`` + 3               write buffer, 64x64
 ============================ ============================================
 
 3.7 Reset
@@ -385,38 +385,38 @@ is OKAY. Byte strobes are ignored, and every write writes the whole word.
 The table below gives the map. In the access column, RO is read-only, RW
 read and write, WO write-only (reads return 0) and W1C write one to clear.
 
-================== ====== ===== ==============================================
-Name               Offset Acc   Content
-================== ====== ===== ==============================================
-``ID``             0x000  RO    0x4D524745
-``CONFIG``         0x004  RO    [3:0] ``FAN_IN``, [7:4] engines (6),
-                                [11:8] ``JOB_DEPTH``
-``STATUS``         0x008  RO    [0] a job is pending in the dispatcher,
-                                [7:4] engine that took the last job,
-                                [13:8] engine busy (``ctl_busy``),
-                                [21:16] engine self-test running
-``IRQ_STATUS``     0x00C  RO/W1C [5:0] result available, per engine (RO),
-                                [13:8] self-test finished, per engine (W1C),
-                                [16] job submission refused (W1C),
-                                [17] self-test start refused (W1C)
-``IRQ_ENABLE``     0x010  RW    same bits as ``IRQ_STATUS``
-``JOB_LANE_LO(i)`` 0x020+8i RW  lane ``i`` descriptor bits [31:0]
-``JOB_LANE_HI(i)`` 0x024+8i RW  [1:0] start bits 33:32, [2] empty
-``JOB_OUT_LO``     0x0A0  RW    output start bits [31:0]
-``JOB_OUT_HI``     0x0A4  RW    [1:0] output start bits 33:32
-``JOB_TAG``        0x0A8  RW    [6:0] job tag
-``JOB_SUBMIT``     0x0AC  WO    [3:0] engine 0 to 5, or 15 for any engine
-``RES_STATUS(e)``  0x100+32e RO [2:0] results held, [6:4] jobs outstanding
-``RES_TAG(e)``     0x104+32e RO [6:0] tag of the oldest result
-``RES_LEN_LO(e)``  0x108+32e RO length bits [31:0]
-``RES_LEN_HI(e)``  0x10C+32e RO [1:0] length bits 33:32
-``RES_KEYS_LO(e)`` 0x110+32e RO key count bits [31:0]
-``RES_KEYS_HI(e)`` 0x114+32e RO [7:0] key count bits 39:32
-``RES_POP(e)``     0x118+32e WO any write frees the oldest result
-``BIST(e)``        0x11C+32e RW write [0]=1: start the self-test;
-                                read [0] running, [1] finished, [2] passed,
-                                [7:4] failing macro, [8] last start refused
-================== ====== ===== ==============================================
+==================== ========== ======= ==============================================
+Name                 Offset     Acc     Content
+==================== ========== ======= ==============================================
+``ID``               0x000      RO      0x4D524745
+``CONFIG``           0x004      RO      [3:0] ``FAN_IN``, [7:4] engines (6),
+                                        [11:8] ``JOB_DEPTH``
+``STATUS``           0x008      RO      [0] a job is pending in the dispatcher,
+                                        [7:4] engine that took the last job,
+                                        [13:8] engine busy (``ctl_busy``),
+                                        [21:16] engine self-test running
+``IRQ_STATUS``       0x00C      RO/W1C  [5:0] result available, per engine (RO),
+                                        [13:8] self-test finished, per engine (W1C),
+                                        [16] job submission refused (W1C),
+                                        [17] self-test start refused (W1C)
+``IRQ_ENABLE``       0x010      RW      same bits as ``IRQ_STATUS``
+``JOB_LANE_LO(i)``   0x020+8i   RW      lane ``i`` descriptor bits [31:0]
+``JOB_LANE_HI(i)``   0x024+8i   RW      [1:0] start bits 33:32, [2] empty
+``JOB_OUT_LO``       0x0A0      RW      output start bits [31:0]
+``JOB_OUT_HI``       0x0A4      RW      [1:0] output start bits 33:32
+``JOB_TAG``          0x0A8      RW      [6:0] job tag
+``JOB_SUBMIT``       0x0AC      WO      [3:0] engine 0 to 5, or 15 for any engine
+``RES_STATUS(e)``    0x100+32e  RO      [2:0] results held, [6:4] jobs outstanding
+``RES_TAG(e)``       0x104+32e  RO      [6:0] tag of the oldest result
+``RES_LEN_LO(e)``    0x108+32e  RO      length bits [31:0]
+``RES_LEN_HI(e)``    0x10C+32e  RO      [1:0] length bits 33:32
+``RES_KEYS_LO(e)``   0x110+32e  RO      key count bits [31:0]
+``RES_KEYS_HI(e)``   0x114+32e  RO      [7:0] key count bits 39:32
+``RES_POP(e)``       0x118+32e  WO      any write frees the oldest result
+``BIST(e)``          0x11C+32e  RW      write [0]=1: start the self-test;
+                                        read [0] running, [1] finished, [2] passed,
+                                        [7:4] failing macro, [8] last start refused
+==================== ========== ======= ==============================================
 
 ``i`` runs from 0 to ``FAN_IN``-1 and ``e`` from 0 to 5. The job registers
 hold their values after a submission, so a job that differs in one lane

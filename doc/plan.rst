@@ -4,9 +4,9 @@
    Specification, floorplan and clocking of the cluster
    ============================================================
 
-=========================================
+==========================================
 Merge Engine Cluster: Design Specification
-=========================================
+==========================================
 
 1 Design
 ========
@@ -262,12 +262,12 @@ Static drop scales with current, so the 3% limit at 1.25 times virus power
 is 2.4% at the virus power that sign-off computes, and the 2% limit at clock
 cells is 1.6%. The table below shares both between the levels.
 
-=========================================== ========== ====== ====== ==========
-Limit at virus power                        Partition  Top    Total  At 1.25x
-=========================================== ========== ====== ====== ==========
-Every cell, each rail                       0.6%       1.8%   2.4%   3.0%
-Every clock buffer and clock gate, each rail 0.3%      1.3%   1.6%   2.0%
-=========================================== ========== ====== ====== ==========
+============================================== ========== ====== ====== =========
+Limit at virus power                           Partition  Top    Total  At 1.25x
+============================================== ========== ====== ====== =========
+Every cell, each rail                          0.6%       1.8%   2.4%   3.0%
+Every clock buffer and clock gate, each rail   0.3%       1.3%   1.6%   2.0%
+============================================== ========== ====== ====== =========
 
 6 Test
 ======
