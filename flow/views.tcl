@@ -21,6 +21,11 @@ read_mode_sdc
 if {$stage eq "6_final"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/${level}_$corner.spef
+
+    # Timing sees the extracted wires only once they are read back. Without
+    # them the view gave the partition's tree 138 ps of insertion delay at
+    # the slow corner for about 265 ps in flat timing.
+    read_spef $out/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
