@@ -216,14 +216,16 @@ module lane_decoder (
                     + SUM_BITS'(read_field[1])
                     + SUM_BITS'(read_field[2])) < SUM_BITS'(QUEUE_DEPTH);
 
-  // Header words take the read slots that fields leave free
+  // Header words go ahead of field words, because the header's slot arrives
+  // only shortly before the field reader reaches it and the block size must
+  // be known by then. Fields lose three read slots a block.
   assign field_ok   = readable(field_addr, slot_arrived, stale, release_slot);
   assign head_ok    = readable(head_read_addr, slot_arrived, stale, release_slot);
 
-  assign field_pick = front_active & (field_left != 7'd0) & credit_ok & field_ok;
+  assign head_pick  = head_busy & (head_word != 2'd3) & head_ok;
+  assign field_pick = front_active & (field_left != 7'd0) & credit_ok & field_ok & !head_pick;
   assign field_take = front_active & (field_left == 7'd0) & !field_last & ready_valid;
   assign head_start = front_active & head_more & !head_busy & !next_valid;
-  assign head_pick  = head_busy & (head_word != 2'd3) & head_ok & !field_pick;
 
   // Read port and tags
   always_ff @(posedge clk) begin
@@ -239,7 +241,7 @@ module lane_decoder (
   end
 
   always_ff @(posedge clk) begin
-    buf_raddr <= field_pick ? field_addr[6:0] : head_read_addr[6:0];
+    buf_raddr <= head_pick ? head_read_addr[6:0] : field_addr[6:0];
     read_word <= {read_word[1:0], head_word};
   end
 

@@ -162,27 +162,42 @@ module read_staging #(
   end
 
   // ----------------------------------------------------------
-  // Drain: one bank per lane a cycle, lowest bank first
+  // Drain: one bank per lane a cycle, in fill order
   // ----------------------------------------------------------
-  // Fixed priority cannot starve a bank for long. A lane gets new beats
-  // only as its decoder releases slots, and that waits for the oldest
-  // slot, so the other banks soon run out of beats for that lane.
-  logic [BANKS-1:0]      grant;
-  logic [FAN_IN-1:0]     lane_taken;
-  logic [FAN_IN-1:0][1:0] lane_bank;
+  // A lane stays on a bank until its beat leaves, then moves on to the
+  // banks after it (lane_after), which the fill rotation reaches next, so
+  // its beats leave about in arrival order. A fixed order would hold an old
+  // beat behind newer ones, and with it the slot that the decoder reads next.
+  logic [BANKS-1:0]             grant;
+  logic [FAN_IN-1:0]            lane_taken;
+  logic [FAN_IN-1:0][1:0]       lane_bank;
+  logic [FAN_IN-1:0][BANKS-1:0] lane_after;
+  logic [FAN_IN-1:0][BANKS-1:0] lane_heads;
+  logic [FAN_IN-1:0][BANKS-1:0] lane_late;
+  logic [FAN_IN-1:0][BANKS-1:0] pick_late;
+  logic [FAN_IN-1:0][BANKS-1:0] pick_any;
+  logic [FAN_IN-1:0][BANKS-1:0] lane_pick;
 
+  // Both priority encoders run side by side, and the select comes last
   always_comb begin
     grant      = '0;
     lane_taken = '0;
     lane_bank  = '0;
     for (int l = 0; l < FAN_IN; l++) begin
+      for (int b = 0; b < BANKS; b++)
+        lane_heads[l][b] = head_lane[b][l];
+      lane_late[l] = lane_heads[l] & lane_after[l];
       for (int b = 0; b < BANKS; b++) begin
-        if (!lane_taken[l] && head_lane[b][l]) begin
-          grant[b]      = 1'b1;
-          lane_taken[l] = 1'b1;
-          lane_bank[l]  = 2'(b);
-        end
+        pick_late[l][b] = lane_late[l][b] && ((lane_late[l] & BANKS'((1 << b) - 1)) == '0);
+        pick_any[l][b]  = lane_heads[l][b] && ((lane_heads[l] & BANKS'((1 << b) - 1)) == '0);
       end
+      lane_pick[l]  = (lane_late[l] != '0) ? pick_late[l] : pick_any[l];
+      lane_taken[l] = (lane_heads[l] != '0);
+      for (int b = 0; b < BANKS; b++) begin
+        if (lane_pick[l][b])
+          lane_bank[l] = 2'(b);
+      end
+      grant = grant | lane_pick[l];
     end
   end
 
@@ -195,6 +210,22 @@ module read_staging #(
     for (int b = 0; b < BANKS; b++) begin
       pop[b]  = (grant[b] && (!head_keep[b] || word[b] == 2'd3)) || (head_valid[b] && !head_known[b]);
       step[b] = grant[b] && head_keep[b] && word[b] != 2'd3;
+    end
+  end
+
+  // Next drain start of each lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_after <= '0;
+    end else begin
+      for (int l = 0; l < FAN_IN; l++) begin
+        if (lane_taken[l]) begin
+          if ((lane_pick[l] & pop) != '0)
+            lane_after[l] <= ~((BANKS'(2) << lane_bank[l]) - BANKS'(1));
+          else
+            lane_after[l] <= ~((BANKS'(1) << lane_bank[l]) - BANKS'(1));
+        end
+      end
     end
   end
 

@@ -338,12 +338,15 @@ module run_fetcher #(
   // The grant is registered and the lane state moves one cycle later. The
   // arbiter sits out that cycle, so it never grants from stale slot counts.
   // issue_load is a copy of issue_go for the request register enables.
+  // A release counts as room from the cycle the decoder reports it, two
+  // cycles before free_slots holds it. Every grant is followed by the idle
+  // cycle, after which free_slots holds both, so no release is used twice.
   assign issue_open = (!rd_req_valid || rd_req_ready) && (in_flight <= ISSUE_LIMIT) && !issue_go;
 
   // One-hot grant, lanes after the last winner first. Both priority
   // encoders run side by side, and the select comes last.
   always_comb begin
-    issue_want = lane_active & lane_has_free & ~run_done;
+    issue_want = lane_active & (lane_has_free | release_q | slot_release) & ~run_done;
     issue_pick = issue_want & after_last;
     for (int l = 0; l < FAN_IN; l++) begin
       grant_after[l] = issue_pick[l] && ((issue_pick & FAN_IN'((1 << l) - 1)) == '0);
