@@ -90,6 +90,14 @@ the bus east, the macro write and the read), which leaves a read latency of
 140 cycles at the partition's ports. The interface specification states
 this figure and the testbenches use it.
 
+In the RTL a released slot is requested again 4 cycles later, and the last
+beat of a response sets the slot's arrival bit at least 8 cycles after it
+reaches the port (9.3 on average in the ``one_lane`` run). Staging drains
+each lane's beats in the order they were filled, and the decoder reads a
+block's header words ahead of its field words. One lane that wins every
+comparison then merges 996 keys per 1,000 cycles against the 995 asked,
+so the margin on this figure is small.
+
 The same 0.1875 beats a cycle over a round trip of about 160 cycles needs
 30 beats in flight, so the engine allows 32 beats (16 requests of 64 bytes).
 The engine counts a beat from its request until it is written into the lane
@@ -311,3 +319,12 @@ command's bench check, coverage and mutant checks pass at both levels, and
 the partition's routed netlist passes the command's equivalence, RTL and
 gate-level checks. A later change to rtl/ needs a reason from a report, a
 review or a failing test, and its commit message names it.
+
+The table below lists the changes made after the freeze.
+
+======== ============================================ ==========================================
+Commit   Change                                       Reason
+======== ============================================ ==========================================
+7b18643  Earlier refill request, in-order staging     Testbench run ``one_lane`` gave 980 keys
+         drain, header words read first               per 1,000 cycles against 995
+======== ============================================ ==========================================
