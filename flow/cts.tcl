@@ -90,6 +90,16 @@ dict for {inst iterms} $srams {
         $iterm connect $parent
         lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
+    # The buffer stands back from the SRAM's pin edge. At the row's end beside
+    # the macro its rail is fed from one side, and one such buffer dropped
+    # 0.39% of the supply against the clock cells' 0.3%.
+    set box [$inst getBBox]
+    set setback [expr {round([dict get $cfg CTS_SRAM_SETBACK] * 1000)}]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {$x - $setback}]
+    } else {
+        set x [expr {$x + $setback}]
+    }
     set name clkbuf_sram_[incr count]
     insert_buffer -load_pins $pins -buffer_cell [dict get $cfg CTS_SRAM_BUFFER] \
         -buffer_name $name -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
