@@ -20,8 +20,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 6.4 -offset 1.6
+
+# M8 and M9 carry power alone, so they are covered nearly whole. Straps stay
+# under 0.5 um, where the spacing rule is 0.04 um; wider ones need 0.5 to 1.0.
+add_pdn_stripe -grid core -layer M8 -width 0.48  -spacing 0.08  -pitch 1.12 -offset 0.56
+add_pdn_stripe -grid core -layer M9 -width 0.48  -spacing 0.08  -pitch 1.12 -offset 0.56
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -50,8 +53,9 @@ pdngen
 #  Bumps
 # --------------------------------------------------------------
 # Bumps stand on a 50 um pitch over the whole die, VDD and VSS alternating.
-# Each is fed at every M9 strap of its net under its pad, and the list goes to
-# the sign-off configuration as its power sources.
+# Each feeds every M9 strap of its net under its pad, over the pad's height,
+# and the list of feed points (one a micron) goes to the sign-off
+# configuration as its power sources.
 set pitch [dict get $cfg BUMP_PITCH]
 set pad   [dict get $cfg BUMP_PAD]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -82,10 +86,16 @@ for {set column 0} {$column < $columns} {incr column} {
         set fed 0
         foreach strap [dict get $straps $net] {
             lassign $strap centre low high
-            if {abs($centre - $x) <= $pad / 2.0 && $y >= $low && $y <= $high} {
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} $centre $y]
-                incr fed
+            if {abs($centre - $x) > $pad / 2.0 || $y < $low || $y > $high} {
+                continue
             }
+            for {set step 0} {$step <= $pad} {incr step} {
+                set point [expr {$y - $pad / 2.0 + $step}]
+                if {$point >= $low && $point <= $high} {
+                    dict lappend sources $net [format {["M9", %.3f, %.3f]} $centre $point]
+                }
+            }
+            incr fed
         }
         if {!$fed} {
             error "bump at $x $y has no $net strap under its pad"
