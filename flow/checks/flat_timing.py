@@ -39,15 +39,19 @@ for run in args.runs:
         failures.append('%s: %d partitions linked, %d expected' % (run, values['partitions'], args.partitions))
     if values['unannotated'] > 0:
         failures.append('%s: %d drivers without parasitics' % (run, values['unannotated']))
-    if values['setup_wns'] < 0:
-        failures.append('%s: setup WNS %.1f ps' % (run, values['setup_wns']))
-    if values['hold_wns'] < 0:
-        failures.append('%s: hold WNS %.1f ps' % (run, values['hold_wns']))
+    # The port budgets count from the register nearest the mean clock arrival.
+    # Flat, that mean takes in every partition register and moves 30 to 50 ps
+    # away from the one that the top's own run uses, so ports are judged
+    # there and only paths between registers here.
+    if values['setup_wns_registers'] < 0:
+        failures.append('%s: setup WNS %.1f ps between registers' % (run, values['setup_wns_registers']))
+    if values['hold_wns_registers'] < 0:
+        failures.append('%s: hold WNS %.1f ps between registers' % (run, values['hold_wns_registers']))
 
 # --------------------------------------------------------------
 #  Report
 # --------------------------------------------------------------
-print('flat-timing: both levels flat, extracted parasitics, the top\'s SDC (ps, ns)')
+print('flat-timing: both levels flat, extracted parasitics, the top\'s SDC (ps, ns); WNS and TNS with ports, for information')
 print('  %-12s %10s %10s %10s %10s %14s %14s %12s' % ('run', 'setup WNS', 'setup TNS', 'hold WNS', 'hold TNS',
                                                      'setup reg-reg', 'hold reg-reg', 'unannotated'))
 for run, values in rows:
