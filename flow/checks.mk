@@ -10,7 +10,7 @@ FLAT_RUNS     := func_slow func_fast shift_slow shift_fast
 
 CHECKS := vt-share final-floorplan flat-timing clock-skew ir-clock clock-slew
 
-.PHONY: signoff-checks signoff-checks-fault $(CHECKS) $(addsuffix -fault,$(filter-out clock-slew,$(CHECKS)))
+.PHONY: signoff-checks signoff-checks-fault ir-spread-fault $(CHECKS) $(addsuffix -fault,$(filter-out clock-slew,$(CHECKS)))
 
 # Every check runs, and the target fails after the last one if any failed
 signoff-checks:
@@ -127,15 +127,46 @@ IR_FAULT_SOURCE       ?= $(SIGNOFF_OUT)/merge_engine/ir
 ir_clock = python3 flow/checks/ir_clock.py --level $(1) --def $(BUILD_ROOT)/$(1)/6_final.def --ir $(2) \
   --supply $(IR_SUPPLY) --limit $(IR_LIMIT_$(1)) $(if $(filter merge_top,$(1)),--partition-cell merge_engine)
 
-ir-clock:
-	$(call ir_clock,merge_engine,$(SIGNOFF_OUT)/merge_engine/ir); status=$$?; \
-	$(call ir_clock,merge_top,$(SIGNOFF_OUT)/merge_top/ir) && exit $$status
+# The sign-off command gives each partition's whole current to one node at
+# its centre. At the top, the same solve is run again with that current
+# shared over the partition's M6 supply pins by load cells on them, and the
+# top is judged on that: clock cells and partition pins at 1.3%, every cell
+# at the top's 1.8%.
+OPENROAD      ?= openroad
+IR_SPREAD_DIR := $(CHECK_DIR)/ir_spread
+IR_LOAD_PITCH := 5
+IR_RAIL_LIMIT := 1.8
 
-ir-clock-fault:
+# $(1) the sign-off run's IR script, $(2) output folder
+define ir_spread
+	mkdir -p $(2)
+	IR_SCRIPT=$(1) OUT_DIR=$(2) PARTITION_CELL=merge_engine LOAD_PITCH=$(IR_LOAD_PITCH) THREADS=$(CHECK_THREADS) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads $(CHECK_THREADS) flow/checks/ir_spread.tcl \
+	  > $(2)/$(notdir $(basename $(1))).log 2>&1 || { tail -n 20 $(2)/$(notdir $(basename $(1))).log; exit 1; }
+endef
+
+$(IR_SPREAD_DIR)/%.voltage.csv: $(SIGNOFF_OUT)/merge_top/ir/%.tcl flow/checks/ir_spread.tcl
+	$(call ir_spread,$<,$(@D))
+
+ir-clock: $(IR_SPREAD_DIR)/VDD.voltage.csv $(IR_SPREAD_DIR)/VSS.voltage.csv
+	$(call ir_clock,merge_engine,$(SIGNOFF_OUT)/merge_engine/ir); status=$$?; \
+	$(call ir_clock,merge_top,$(IR_SPREAD_DIR)) --pin-loads ir_load_ --rail-limit $(IR_RAIL_LIMIT) && exit $$status
+
+ir-clock-fault: ir-spread-fault
 	python3 tests/checks/damage_ir.py --ir $(IR_FAULT_SOURCE) --supply $(IR_SUPPLY) --out $(CHECK_DIR)/fault/ir
 	! $(call ir_clock,merge_engine,$(CHECK_DIR)/fault/ir) > $(CHECK_DIR)/fault/ir_clock.log
 	grep -q "miss: VDD: .* worst $$(cat $(CHECK_DIR)/fault/ir/damaged.txt) at 3.000%" $(CHECK_DIR)/fault/ir_clock.log
 	@tail -n 1 $(CHECK_DIR)/fault/ir_clock.log
+
+# A sign-off script without its sources must stop the session
+ir-spread-fault:
+	mkdir -p $(CHECK_DIR)/fault/ir_spread
+	grep -v "^set ::so::sources" $(SIGNOFF_OUT)/merge_top/ir/VDD.tcl > $(CHECK_DIR)/fault/ir_spread/VDD.tcl
+	! IR_SCRIPT=$(CHECK_DIR)/fault/ir_spread/VDD.tcl OUT_DIR=$(CHECK_DIR)/fault/ir_spread PARTITION_CELL=merge_engine \
+	  LOAD_PITCH=$(IR_LOAD_PITCH) THREADS=$(CHECK_THREADS) $(OPENROAD) -exit -no_splash -no_init \
+	  flow/checks/ir_spread.tcl > $(CHECK_DIR)/fault/ir_spread/VDD.log 2>&1
+	grep -q "gives no ::so::sources" $(CHECK_DIR)/fault/ir_spread/VDD.log
+	@echo "ir-spread: a script without its sources stops the session"
 
 # --------------------------------------------------------------
 #  Clock slew

@@ -17,6 +17,8 @@ parser.add_argument('--ir', required=True, help='folder of the per-pin voltage f
 parser.add_argument('--limit', type=float, required=True, help='percent of the supply, each rail')
 parser.add_argument('--supply', type=float, required=True, help='V')
 parser.add_argument('--partition-cell', help='hardened partition, whose supply pins are judged too')
+parser.add_argument('--pin-loads', help='name prefix of the load cells that stand on the partition pins')
+parser.add_argument('--rail-limit', type=float, help='percent of the supply for every cell, each rail')
 args = parser.parse_args()
 
 failures = []
@@ -28,8 +30,9 @@ def fail(text):
 
 
 def finish():
-    print('ir-clock: %s %s, clock cells and partition pins within %.1f%% of %.3f V each rail'
-          % ('PASS' if not failures else 'FAIL', args.level, args.limit, args.supply))
+    print('ir-clock: %s %s, clock cells and partition pins within %.1f%% of %.3f V each rail%s'
+          % ('PASS' if not failures else 'FAIL', args.level, args.limit, args.supply,
+             ', every cell within %.1f%%' % args.rail_limit if args.rail_limit is not None else ''))
     sys.exit(1 if failures else 0)
 
 
@@ -137,10 +140,20 @@ for net, use in sorted(supplies.items()):
         values = voltages[instance]
         return max(values) if ground else args.supply - min(values)
 
-    groups = [('clock cells', sorted(clock_cells))]
-    if partitions:
-        groups.append(('partition supply pins', sorted(partitions)))
-    for label, members in groups:
+    groups = [('clock cells', sorted(clock_cells), args.limit)]
+    if args.pin_loads:
+        loads = sorted(name for name in voltages if name.startswith(args.pin_loads))
+        if not loads:
+            fail('%s: no load cell named %s* in %s' % (net, args.pin_loads, path))
+        groups.append(('partition supply pins', loads, args.limit))
+    elif partitions:
+        groups.append(('partition supply pins', sorted(partitions), args.limit))
+    if args.rail_limit is not None:
+        # A partition's own entry marks the node where the solver would have
+        # put its whole current, so it is left out where load cells stand in.
+        cells = sorted(name for name in voltages if not (args.pin_loads and name in partitions))
+        groups.append(('every cell', cells, args.rail_limit))
+    for label, members, limit in groups:
         missing = [instance for instance in members if instance not in voltages]
         if missing:
             fail('%s: %d %s have no voltage, such as %s' % (net, len(missing), label, missing[0]))
@@ -150,9 +163,9 @@ for net, use in sorted(supplies.items()):
         worst = max(present, key=offset)
         percent = 100.0 * offset(worst) / args.supply
         print(header % (net, 'rise' if ground else 'drop', label, len(present), '%.2f' % (1000 * offset(worst)),
-                        '%.3f' % percent, '%.1f%%' % args.limit, worst))
-        over = [instance for instance in present if 100.0 * offset(instance) / args.supply > args.limit]
+                        '%.3f' % percent, '%.1f%%' % limit, worst))
+        over = [instance for instance in present if 100.0 * offset(instance) / args.supply > limit]
         if over:
-            fail('%s: %d %s over %.1f%%, worst %s at %.3f%%' % (net, len(over), label, args.limit, worst, percent))
+            fail('%s: %d %s over %.1f%%, worst %s at %.3f%%' % (net, len(over), label, limit, worst, percent))
 
 finish()
