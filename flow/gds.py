@@ -86,6 +86,9 @@ for index in layout.layer_indexes():
 save = db.SaveLayoutOptions()
 save.clear_cells()
 save.add_cell(top.cell_index())
+
+# No write time in the header, so that the same layout gives the same file
+save.gds2_write_timestamps = False
 layout.write(args.out, save)
 print('gds.py: %s, top %s, %d cells, %d pin shapes copied, black boxes: %s'
       % (args.out, top.name, layout.cells(), copied, ' '.join(args.black_box) or 'none'))
