@@ -75,14 +75,19 @@ foreach net {VDD VSS} {
     }
 }
 
+# The array holds as many bumps as fit with their pads inside the die, and
+# is centred on it. From the origin, the north edge was 54.5 um from the
+# last row and read the worst drop.
 set sources [dict create VDD {} VSS {}]
-set columns [expr {int($die_w / $pitch)}]
-set rows    [expr {int($die_h / $pitch)}]
+set columns [expr {int(($die_w - $pad) / $pitch) + 1}]
+set rows    [expr {int(($die_h - $pad) / $pitch) + 1}]
+set first_x [expr {($die_w - ($columns - 1) * $pitch) / 2.0}]
+set first_y [expr {($die_h - ($rows - 1) * $pitch) / 2.0}]
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        set x [expr {($column + 0.5) * $pitch}]
-        set y [expr {($row + 0.5) * $pitch}]
+        set x [expr {$first_x + $column * $pitch}]
+        set y [expr {$first_y + $row * $pitch}]
         set fed 0
         foreach strap [dict get $straps $net] {
             lassign $strap centre low high
