@@ -8,7 +8,11 @@ source [file dirname [info script]]/report.tcl
 load_stage 7_route
 set ::clock_tree_built 1
 read_mode_sdc
-set_routing_layers -signal [dict get $cfg MIN_LAYER]-[dict get $cfg MAX_LAYER]
+set layers [list -signal [dict get $cfg MIN_LAYER]-[dict get $cfg MAX_LAYER]]
+if {[dict exists $cfg CLOCK_TRUNK_LAYERS]} {
+    lappend layers -clock [dict get $cfg CLOCK_TRUNK_LAYERS]
+}
+set_routing_layers {*}$layers
 set_dont_use [dict get $cfg DONT_USE]
 
 run_hook route_setup
