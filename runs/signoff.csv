@@ -1,17 +1,17 @@
 name,figure,value
 merge_engine,bench_keys_per_kcycle,1000
-merge_engine,cell_area_um2,15065.3
+merge_engine,cell_area_um2,15103.6
 merge_engine,core_area_um2,25983.7
 merge_engine,die_area_um2,26911.2
 merge_engine,excepted_endpoints,0
 merge_engine,exceptions,2
-merge_engine,hold_slack_ns,0.004654
+merge_engine,hold_slack_ns,0.008831
 merge_engine,period_ns,0.714
-merge_engine,power_mw,130.767
-merge_engine,setup_slack_ns,0.001501
-merge_engine,synth_cells,86987
-merge_engine,timed_endpoints,89980
-merge_engine,wire_length_um,608057
+merge_engine,power_mw,131.407
+merge_engine,setup_slack_ns,0.028469
+merge_engine,synth_cells,87051
+merge_engine,timed_endpoints,90044
+merge_engine,wire_length_um,616492
 merge_top,bench_min_engine_keys_per_kcycle,997
 merge_top,cell_area_um2,11824.5
 merge_top,core_area_um2,42391.6
