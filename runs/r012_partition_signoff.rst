@@ -20,7 +20,10 @@ back from their macros), with the timing views of R009. It ended:
    SIGNOFF PASS merge_engine: 28 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
 
-Every check of every group passed. Antenna is not applicable because
+The run was repeated on the same database after the GDS writer stopped
+stamping the write time (commit c0d7920), so that the top's levels check
+finds the partition's run on the GDS that it reads. It ended the same way,
+with the same figures. Every check of every group passed. Antenna is not applicable because
 ASAP7 has no antenna rules. A first run on the ECO build of R009, before
 the two changes, had passed every check too, but failed on three pending
 rows (ir, electrical, record) that no longer had a miss under them; the
