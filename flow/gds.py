@@ -51,6 +51,18 @@ for cell in layout.each_cell():
         cell.clear()
         cell.ghost_cell = True
 
+# A via cell of this DEF can share its name with a different via of a
+# partition's GDS (VIA_VIA45_1_2_58_58 did), and the merge would then draw
+# the partition with this level's via. Such cells take the level's name.
+incoming = set()
+for path in args.gds:
+    other = db.Layout()
+    other.read(path)
+    incoming.update(cell.name for cell in other.each_cell())
+for cell in layout.each_cell():
+    if cell.name in incoming and cell.name not in macros and cell.cell_index() != top.cell_index():
+        cell.name = '%s_%s' % (top.name, cell.name)
+
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.gds:
