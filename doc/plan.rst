@@ -262,6 +262,27 @@ on M6 and straps over every macro. The top adds a mesh on M7, M8 and M9,
 with M8 and M9 for power only, fed from bumps on a 50 um pitch, VDD and VSS
 alternating, over the whole die.
 
+The table below gives the top's straps. M8 and M9 are covered nearly whole
+with straps kept under 0.5 um, where the spacing rule is 0.04 um. M7 is
+also a signal layer of the top, and the widest strap it allows is 0.544 um.
+
+===== ============ ========== =========== ===================
+Layer Direction    Width, um  Pair pitch  Share of the layer
+===== ============ ========== =========== ===================
+M7    vertical     0.544      5.40 um     10% a net
+M8    horizontal   0.48       1.12 um     43% a net
+M9    vertical     0.48       1.12 um     43% a net
+===== ============ ========== =========== ===================
+
+The bump array holds as many bumps as fit with their 16 um pads inside the
+die (9 columns by 10 rows) and is centred on it. Each bump feeds every M9
+strap of its net under its pad, over the pad's height.
+
+Sign-off's IR analysis gives a hardened partition's whole current to one
+node at its centre. The top's own check solves the same network again with
+each partition's current shared by length over its M6 supply pins, and
+judges the partition pins and the top's clock cells on that solve.
+
 Macro power is added at the Requirements' estimates: 2.0 mW per 128x64
 1R1W, 1.5 mW per 64x64 1R1W, 1.2 mW per 128x64 single-port and 0.4 mW per
 32x46, which is 12.3 mW per engine at ``FAN_IN`` = 4 (20.3 mW at 8).
@@ -307,8 +328,11 @@ and ASAP7's flops have no enable, so every held register bit also costs a
 multiplexer. The top's own logic is about 56,500 cells against an estimate
 of 32,000, most of it 256-bit beat storage in the crossbar.
 
-The top's die is 454.90 x 479.52 um, with a spine 90 um wide and channels
-of 4.32 um between the partitions.
+The top's die is 464.83 x 479.52 um, with a spine 100 um wide and channels
+of 4.32 um between the partitions. At 90 um, 4.3% of the die was over
+routing capacity along the spine's east edge, where the clock nets then
+detoured, and at 110 um the partitions' pin faces no longer met the top's
+tracks cleanly.
 
 8 RTL freeze
 ============
