@@ -331,8 +331,8 @@ of 32,000, most of it 256-bit beat storage in the crossbar.
 The top's die is 464.83 x 479.52 um, with a spine 100 um wide and channels
 of 4.32 um between the partitions. At 90 um, 4.3% of the die was over
 routing capacity along the spine's east edge, where the clock nets then
-detoured, and at 110 um the partitions' pin faces no longer met the top's
-tracks cleanly.
+detoured. A trial at 110 um left 453 router violations at the partitions'
+pin faces, and was not pursued.
 
 8 RTL freeze
 ============
