@@ -34,6 +34,17 @@ foreach corner $corners {
     }
 }
 
+# Where the level asks for it, slew over a limit on the extracted wires
+# also calls for a repair
+set slew_misses 0
+if {[dict exists $cfg ECO_SLEW_MARGIN]} {
+    set slew_misses [sta::max_slew_violation_count]
+    puts "eco: $slew_misses pins over their slew limit"
+    if {$slew_misses > 0} {
+        set failing 1
+    }
+}
+
 set block [ord::get_db_block]
 set setup_margin [dict get $cfg ECO_SETUP_MARGIN]
 set hold_margin  [dict get $cfg ECO_HOLD_MARGIN]
@@ -72,6 +83,9 @@ if {!$failing} {
 
     remove_fillers
     global_route -start_incremental
+    if {$slew_misses > 0} {
+        repair_design -slew_margin [dict get $cfg ECO_SLEW_MARGIN]
+    }
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
