@@ -7,6 +7,11 @@ THREADS    ?= 8
 BUILD_ROOT ?= build
 LEVELS     := merge_engine merge_top
 
+# The sign-off configurations read the default build folder. The checks'
+# rules name files of the sign-off runs, so these come ahead of them.
+SIGNOFF     ?= signoff
+SIGNOFF_OUT := build/signoff
+
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -233,10 +238,6 @@ $(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.o
 # --------------------------------------------------------------
 #  Integration and sign-off
 # --------------------------------------------------------------
-# The sign-off configurations read the default build folder
-SIGNOFF     ?= signoff
-SIGNOFF_OUT := build/signoff
-
 ci: route ci-gate check check-fault equiv equiv-fault-merge_engine scan-sim xprop scan-sim-fault xprop-fault ci-early ci-function
 
 ci-gate:
