@@ -31,4 +31,10 @@ R006  merge_top        sign-off     -29       --         -35      0         0   
 R007  merge_engine     eco          0         0          0        0         0     15,206      r007_grid_and_eco.rst
 R007  merge_top        eco          -29.3     --         0        0         0     --          r007_grid_and_eco.rst
 R008  both             eco          -29.3     --         0        0         0     --          r008_integration_run.rst
+R009  merge_top        eco          0         0          0        0         0     --          r009_partition_views.rst
+R010  merge_top        route        -111.0    -18.2      -87.4    0         0     13,206      r010_top_grid_and_spine.rst
+R010  merge_top        eco          0         0          0        0         0     12,127      r010_top_grid_and_spine.rst
+R011  merge_engine     eco          0         0          0        0         0     15,203      r011_one_lane_rate.rst
+R012  merge_engine     sign-off     +28.5     0          +8.8     0         0     15,104      r012_partition_signoff.rst
+R013  merge_top        sign-off     met       0          met      0         0     12,127      r013_top_signoff.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================

@@ -13,39 +13,48 @@ macros per partition, 48 in all), chosen after the first synthesis
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full
-size, placed, clock-tree built, routed with no router violations, passed
-through a timing ECO stage, and streamed to GDS. The sign-off command has
-run in full on both levels (runs R005 and R006); their open items, and the
-open items of the project's own checks, stand in signoff/pending. Layout
-figures below come from a clean build of commit ef2f425 (the continuous
-integration run), sign-off figures from the runs named.
+The design is **not signed off**. The partition `merge_engine` passes the
+sign-off command in full (SIGNOFF PASS, run R012). The top `merge_top` is
+open on the items listed in signoff/pending; its second full run is R013.
+The sign-off command is the project's sign-off, and only SIGNOFF PASS
+counts; where the command can't judge an item, a project script stands in
+and the item stays open.
+Layout figures come from the build of commit 0ee9e91 (both levels
+rebuilt with `make route gds handoff`), sign-off figures from the runs
+named.
 
 ### Targets against measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 714 ps | met at every corner after routing (flow); +1.5 ps setup, +4.7 ps hold in sign-off | ef2f425; R005 |
-| Core clock at SS, top | 714 ps | setup -29.3 ps after the ECO stage (open) | ef2f425 |
-| Timing across the hierarchy | 714 ps, flat | setup -126.6 ps, hold -59.5 ps (open) | own check, R006 build |
-| Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained` |
-| Rate, one lane winning | 995 keys per 1,000 cycles | 980 (open) | testbench `one_lane` |
-| Rate, top, 31.6 bits a key, six engines | 995 keys per 1,000 cycles | 997 | testbench `sustained` (top) |
-| Partition utilization | 62% | 62.4% placed, 63.9% routed | R002; ef2f425 |
+| Core clock at SS, partition | 714 ps | setup +28.5 ps, hold +8.8 ps (FF), every mode and corner | R012 |
+| Core clock at SS, top | 714 ps | met in both modes at every corner (slack and electrical checks pass) | R013 |
+| Timing across the hierarchy | 714 ps, flat | paths between registers met (setup 0.0 ps through a lockup latch, hold +8.8 ps) | own check, 0ee9e91 |
+| Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained`, R012 |
+| Rate, one lane winning | 995 keys per 1,000 cycles | 996 | testbench `one_lane`, R011 |
+| Rate, top, six engines | 995 keys per 1,000 cycles | 996 | testbench `sustained` (top), R011 |
+| Partition utilization | 62% | 63.9% routed | own check |
 | Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check |
-| SLVT share | at most 28% of cells | 5.5% partition, 7.4% top | own check |
-| Skew in a partition | 60 ps | 25.9 ps SS, 13.7 ps FF | own check |
-| Skew across the hierarchy | 120 ps | 153.6 ps SS (open) | own check |
-| Static IR drop, partition share | 0.6% per rail | 0.27% VDD, 0.39% VSS after the grid rework | R007 |
-| Static IR drop, top share | 1.8% per rail | 14.2% VDD with each partition as a point load (open, see R006) | R006 |
-| IR drop at clock cells | 0.3% partition, 1.3% top | partition 0.40% before the grid rework (open); top cells 1.09% | own check |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | sign-off routing check passes at both levels | R005, R006 |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | R005, R006 |
-| Partition cells | 47,000 estimate | 86,995 flat | ef2f425 |
-| Top cells (own logic) | 32,000 estimate | 56,520 flat | ef2f425 |
+| SLVT share | at most 28% of cells | 7.0% partition, 13.2% top | own check |
+| Skew in a partition | 60 ps | 26.1 ps SS, 16.7 ps FF | own check |
+| Skew across the hierarchy | 120 ps | 93.4 ps SS, 73.8 ps FF | own check |
+| Static IR drop, partition share | 0.6% per rail | 0.388% | R012 |
+| Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD (VSS not yet solved); the command reads 5.74% VDD with each partition as a point load (open, tool) | R013, own stand-in |
+| IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check on R012 |
+| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, clock cells 0.61% VDD (VSS not yet solved) | own stand-in on R013 |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R012, R013 |
+| DRC, LVS | no class beyond a stock block's | partition passes; top LVS passes, DRC open (4,945 M4.W.3 markers inside one partition) | R012, R013 |
+| Partition cells | 47,000 estimate | 87,051 synthesized | R012 |
+| Top cells (own logic) | 32,000 estimate | 56,547 synthesized | R013 |
 
 SRAM power in the power and IR figures comes from the macros' typical-only
-Liberty and the Requirements' estimates, so those figures are estimates.
+Liberty with the Requirements' estimates added on top of it, so those
+figures are estimates, and they count each partition's SRAMs about 54 mW
+higher than the estimates alone would.
+
+The outlines are: partition die 355.968 x 75.600 um (core 353.808 x
+73.440 um), top die 464.832 x 479.520 um (core 460.512 x 475.200 um, spine
+100 um wide).
 
 ### Closed and open
 
@@ -53,16 +62,39 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review
 table (doc/design_review.rst), the reference model and cases, the RTL of
 both levels, both testbenches with coverage and mutant checks passing, the
 layout flow from synthesis through routing, ECO, GDS and hand-off views at
-both levels, the early sign-off run on both placed layouts, the
-equivalence of each level's routed netlist with its RTL, the scan-shift
-and four-state reset simulations, and the floorplan check. RTL freeze is
-declared at commit fc8e158 (doc/plan.rst, section 8).
+both levels, the early sign-off runs, the equivalence of each level's
+routed netlist with its RTL, the scan-shift and four-state reset
+simulations, the floorplan check, flat timing and skew across the
+hierarchy, the partition's clock-cell IR, the one-lane rate, and the
+partition's full sign-off. RTL freeze is declared at commit fc8e158
+(doc/plan.rst, section 8), with one later change for a failing test
+(commit 7b18643).
 
-Open, each with its figure in signoff/pending: the top's setup after the
-ECO stage, flat timing and skew across the hierarchy, the top's IR drop
-(where the sign-off command loads each partition at one point), clock-cell
-IR on the new partition grid, the one-lane rate, and a second full
-sign-off run of both levels on the current layout.
+Open, each with its figure in signoff/pending:
+
+- `merge_top:drc`: 4,945 markers of rule M4.W.3 inside one partition
+  (u_engine2, near its north-west SRAM corner) in the top's GDS, which the
+  partition's own GDS does not show. The cause is not found yet.
+- `merge_top:ir`: the sign-off command's point load of each partition
+  (see below).
+- `ir_partition_pins_merge_top`: the top's IR stand-in met on VDD (partition
+  pins 1.08%, clock cells 0.61%), and its VSS solve had not run when this
+  README was written.
+- The top's full run R013 was still in its routing and IR checks when
+  this README was written. Every group that had reported passed except
+  drc (runs/r013_top_signoff.rst).
+
+The sign-off command's own IR check of the top gives each partition's
+whole current to one node at its centre, which no layout can meet at the
+top (item `merge_top:ir`, reason starting 'tool:'). The project's own
+stand-in (flow/checks/ir_spread.tcl, `make ir-clock`) solves the same
+network with each partition's current spread over its M6 supply pins and
+judges the top on that.
+
+Known weaknesses: the one-lane rate is 996 against 995, a margin of one to
+two keys. The partition's mutant check passes at 90% with four survivors
+(a fetcher slot-select bit, two read-staging conditions and a decoder
+output-buffer reset), which no test yet kills.
 
 ## Building
 
