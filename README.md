@@ -42,10 +42,10 @@ named.
 | Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD (VSS not yet solved); the command reads 5.74% VDD with each partition as a point load (open, tool) | R013, own stand-in |
 | IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check on R012 |
 | IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, clock cells 0.61% VDD (VSS not yet solved) | own stand-in on R013 |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R012, R013 |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routing check passes; the top's had not reported | R012, R013 |
 | DRC, LVS | no class beyond a stock block's | partition passes; top LVS passes, DRC open (4,945 M4.W.3 markers inside one partition) | R012, R013 |
 | Partition cells | 47,000 estimate | 87,051 synthesized | R012 |
-| Top cells (own logic) | 32,000 estimate | 56,547 synthesized | R013 |
+| Top cells (own logic) | 32,000 estimate | 56,547 synthesized | synthesis, 0ee9e91 |
 
 SRAM power in the power and IR figures comes from the macros' typical-only
 Liberty with the Requirements' estimates added on top of it, so those
@@ -73,7 +73,7 @@ partition's full sign-off. RTL freeze is declared at commit fc8e158
 Open, each with its figure in signoff/pending:
 
 - `merge_top:drc`: 4,945 markers of rule M4.W.3 inside one partition
-  (u_engine2, near its north-west SRAM corner) in the top's GDS, which the
+  (u_engine2, 22 um from its west edge) in the top's GDS, which the
   partition's own GDS does not show. The cause is not found yet.
 - `merge_top:ir`: the sign-off command's point load of each partition
   (see below).
@@ -85,8 +85,7 @@ Open, each with its figure in signoff/pending:
   drc (runs/r013_top_signoff.rst).
 
 The sign-off command's own IR check of the top gives each partition's
-whole current to one node at its centre, which no layout can meet at the
-top (item `merge_top:ir`, reason starting 'tool:'). The project's own
+whole current to one node at its centre, where no partition draws it (item `merge_top:ir`, reason starting 'tool:'). The project's own
 stand-in (flow/checks/ir_spread.tcl, `make ir-clock`) solves the same
 network with each partition's current spread over its M6 supply pins and
 judges the top on that.
