@@ -86,18 +86,18 @@ signoff/pending.
 =========
 
 The command's own IR check gives each partition's whole current to one
-node at its centre, and read 5.74% on VDD against 1.8% (item ``merge_top:ir``,
-reason starting 'tool:'; 14.2% on VDD in R006, before the grid of R010).
+node at its centre, and read 5.74% on VDD and 6.49% on VSS against 1.8%
+(item ``merge_top:ir``, reason starting 'tool:'; 14.2% on VDD in R006,
+before the grid of R010).
 The own stand-in solved the same network from this run's inputs with each
 partition's current spread over its M6 pins.
 
 ================================ ========== ========== ========
 Group                            VDD        VSS        Limit
 ================================ ========== ========== ========
-Partition supply pins            1.08%     not run     1.3%
-Top's clock buffers and gate     0.61%     not run     1.3%
-Every cell                       1.08%     not run     1.8%
+Partition supply pins            1.08%      1.11%      1.3%
+Top's clock buffers and gate     0.61%      0.61%      1.3%
+Every cell                       1.08%      1.11%      1.8%
 ================================ ========== ========== ========
 
-The VSS solve of the command's run had not started when this record was
-written, so the stand-in has no VSS figure yet.
+The stand-in passes on both rails (``make ir-clock``).

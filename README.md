@@ -39,9 +39,9 @@ named.
 | Skew in a partition | 60 ps | 26.1 ps SS, 16.7 ps FF | own check |
 | Skew across the hierarchy | 120 ps | 93.4 ps SS, 73.8 ps FF | own check |
 | Static IR drop, partition share | 0.6% per rail | 0.388% | R012 |
-| Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD (VSS not yet solved); the command reads 5.74% VDD with each partition as a point load (open, tool) | R013, own stand-in |
+| Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD, 1.11% VSS; the command reads 5.74% VDD, 6.49% VSS with each partition as a point load (open, tool) | R013, own stand-in |
 | IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check on R012 |
-| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, clock cells 0.61% VDD (VSS not yet solved) | own stand-in on R013 |
+| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, 1.11% VSS; clock cells 0.61% VDD, 0.61% VSS | own stand-in on R013 |
 | Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routing check passes; the top's had not reported | R012, R013 |
 | DRC, LVS | no class beyond a stock block's | partition passes; top LVS passes, DRC open (4,945 M4.W.3 markers inside one partition) | R012, R013 |
 | Partition cells | 47,000 estimate | 87,051 synthesized | R012 |
@@ -65,8 +65,9 @@ layout flow from synthesis through routing, ECO, GDS and hand-off views at
 both levels, the early sign-off runs, the equivalence of each level's
 routed netlist with its RTL, the scan-shift and four-state reset
 simulations, the floorplan check, flat timing and skew across the
-hierarchy, the partition's clock-cell IR, the one-lane rate, and the
-partition's full sign-off. RTL freeze is declared at commit fc8e158
+hierarchy, the partition's clock-cell IR, the top's IR on the project's
+stand-in (clock cells and partition pins within 1.3%, every cell within
+1.8%), the one-lane rate, and the partition's full sign-off. RTL freeze is declared at commit fc8e158
 (doc/plan.rst, section 8), with one later change for a failing test
 (commit 7b18643).
 
@@ -77,9 +78,6 @@ Open, each with its figure in signoff/pending:
   partition's own GDS does not show. The cause is not found yet.
 - `merge_top:ir`: the sign-off command's point load of each partition
   (see below).
-- `ir_partition_pins_merge_top`: the top's IR stand-in met on VDD (partition
-  pins 1.08%, clock cells 0.61%), and its VSS solve had not run when this
-  README was written.
 - The top's full run R013 was still in its routing and IR checks when
   this README was written. Every group that had reported passed except
   drc (runs/r013_top_signoff.rst).
