@@ -75,12 +75,14 @@ drc          FAIL      4,945 markers of M4.W.3, see below
 ============ ========= ===============================================
 
 The DRC markers lie at x 124.2 to 128.5 um, y 313.1 um, inside u_engine2
-about 4.4 um below its north edge and 22 um from its west edge. The rule asks that a vertical M4 shape
-not be an even multiple of the minimum width. The partition's own GDS has
-no such marker, and every cell under the partition in the top's GDS equals
-the partition's own, so the shape comes from the top's level or from the
-two overlapping. The cause is not found yet, and the item stands in
-signoff/pending.
+about 4.4 um below its north edge and 22 um from its west edge. The rule
+asks that a vertical M4 shape not be an even multiple of the minimum width.
+The only M4 shapes there belong to the partition's M4 to M5 supply via
+over an SRAM (``VIA_via4_5_216_96_2_1_250_58``), whose M4 patch is 0.096
+um, four times the minimum. The partition's own run passed DRC, but the
+deck runs on a sample of windows (452 of 2,256 at the top), so the same
+markers are likely in the partition too, in windows its run did not draw.
+The item stands in signoff/pending as ``merge_top:drc``.
 
 3 IR drop
 =========

@@ -74,8 +74,10 @@ stand-in (clock cells and partition pins within 1.3%, every cell within
 Open, each with its figure in signoff/pending:
 
 - `merge_top:drc`: 4,945 markers of rule M4.W.3 inside one partition
-  (u_engine2, 22 um from its west edge) in the top's GDS, which the
-  partition's own GDS does not show. The cause is not found yet.
+  (u_engine2) in the top's GDS, on the partition's M4 to M5 supply vias
+  over an SRAM, whose M4 patch is four times the minimum width. The
+  partition's own DRC passed on a sample of windows that did not include
+  them, so the partition likely carries the same fault (see R013).
 - `merge_top:ir`: the sign-off command's point load of each partition
   (see below).
 - The top's full run R013 was still in its routing and IR checks when
