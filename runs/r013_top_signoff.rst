@@ -42,7 +42,9 @@ The second run is on the build of commit 0ee9e91.
 ===========================
 
 The table below gives each check group of the second run as it reported.
-Groups not listed had not reported when this record was written.
+Groups not listed (ir, levels, goals, record) had not reported when this
+record was written. The ir group judges the command's point load, which the
+stand-in of section 3 replaces.
 
 ============ ========= ===============================================
 Group        Result    Note
@@ -71,6 +73,7 @@ constrained  PASS
 exceptions   PASS
 macros       PASS
 lvs          PASS      the partition drawn as in its own GDS
+routing      PASS      no router marker, open, short or layer breach
 drc          FAIL      4,945 markers of M4.W.3, see below
 ============ ========= ===============================================
 
@@ -82,6 +85,9 @@ over an SRAM (``VIA_via4_5_216_96_2_1_250_58``), whose M4 patch is 0.096
 um, four times the minimum. The partition's own run passed DRC, but the
 deck runs on a sample of windows (452 of 2,256 at the top), so the same
 markers are likely in the partition too, in windows its run did not draw.
+A DRC-only run of the partition with another draw of windows (``--seed
+2``, 58 of 288) passed as well, so the partition's own windows have not yet
+shown them.
 The item stands in signoff/pending as ``merge_top:drc``.
 
 3 IR drop

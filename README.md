@@ -42,7 +42,7 @@ named.
 | Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD, 1.11% VSS; the command reads 5.74% VDD, 6.49% VSS with each partition as a point load (open, tool) | R013, own stand-in |
 | IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check on R012 |
 | IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, 1.11% VSS; clock cells 0.61% VDD, 0.61% VSS | own stand-in on R013 |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routing check passes; the top's had not reported | R012, R013 |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R012, R013 |
 | DRC, LVS | no class beyond a stock block's | partition passes; top LVS passes, DRC open (4,945 M4.W.3 markers inside one partition) | R012, R013 |
 | Partition cells | 47,000 estimate | 87,051 synthesized | R012 |
 | Top cells (own logic) | 32,000 estimate | 56,547 synthesized | synthesis, 0ee9e91 |
@@ -80,9 +80,9 @@ Open, each with its figure in signoff/pending:
   them, so the partition likely carries the same fault (see R013).
 - `merge_top:ir`: the sign-off command's point load of each partition
   (see below).
-- The top's full run R013 was still in its routing and IR checks when
-  this README was written. Every group that had reported passed except
-  drc (runs/r013_top_signoff.rst).
+- The top's full run R013 was still in its IR, levels and goals checks
+  when this README was written. Every group that had reported passed
+  except drc (runs/r013_top_signoff.rst).
 
 The sign-off command's own IR check of the top gives each partition's
 whole current to one node at its centre, where no partition draws it (item `merge_top:ir`, reason starting 'tool:'). The project's own
