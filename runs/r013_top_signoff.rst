@@ -109,3 +109,6 @@ Every cell                       1.08%      1.11%      1.8%
 ================================ ========== ========== ========
 
 The stand-in passes on both rails (``make ir-clock``).
+
+The run had not ended when this record was written, so runs/signoff.csv
+still holds the top's figures of R006.
