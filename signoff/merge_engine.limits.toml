@@ -40,3 +40,8 @@ fakeregfile_32x46  = 0.4
 [[goal]]
 figure = "bench_keys_per_kcycle"
 min    = 995
+
+# outline at RTL freeze: die 355.968 x 75.600 um, the strip that 62% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max    = 26912

@@ -74,3 +74,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_min_engine_keys_per_kcycle"
 min    = 995
+
+# outline at RTL freeze: die 464.832 x 479.520 um, six partitions beside a 100 um spine
+[[goal]]
+figure = "die_area_um2"
+max    = 222900
