@@ -50,3 +50,62 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# --------------------------------------------------------------
+#  Macro pin vias
+# --------------------------------------------------------------
+# The macros' M4 supply bars are 0.096 um tall, and pdngen fills the via's
+# M4 to the bar's height. The deck forbids an M4 height that is an even
+# multiple of 0.024 um, so each such via is swapped for one with a single
+# row of cuts and M4 of 0.072 um, which stays inside the bar.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set m4    [$tech findLayer M4]
+set v4    [$tech findLayer V4]
+set m4_height 72
+set legal_via [dict create]
+
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via [$box getBlockVia]
+            set name [$via getName]
+            set m4_box ""
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] eq $m4} {
+                    set m4_box $shape
+                }
+            }
+            if {$m4_box eq ""} continue
+            set height [expr {[$m4_box yMax] - [$m4_box yMin]}]
+            if {$height % 48 != 0} continue
+
+            if {![dict exists $legal_via $name]} {
+                set new [odb::dbVia_create $block ${name}_row1]
+                set cut_x {}
+                foreach shape [$via getBoxes] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq $m4} {
+                        odb::dbBox_create $new $layer [$shape xMin] [expr {-$m4_height / 2}] \
+                            [$shape xMax] [expr {$m4_height / 2}]
+                    } elseif {$layer eq $v4} {
+                        lappend cut_x [list [$shape xMin] [$shape xMax]]
+                    } else {
+                        odb::dbBox_create $new $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                    }
+                }
+                foreach span [lsort -unique $cut_x] {
+                    odb::dbBox_create $new $v4 [lindex $span 0] -12 [lindex $span 1] 12
+                }
+                dict set legal_via $name $new
+            }
+
+            set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set shape_type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire [dict get $legal_via $name] $center_x $center_y $shape_type
+        }
+    }
+}
