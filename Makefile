@@ -227,13 +227,18 @@ $(ABSTRACT)/merge_engine_slow.lib $(ABSTRACT)/merge_engine_fast.lib $(ABSTRACT)/
 # --------------------------------------------------------------
 #  Hand-off
 # --------------------------------------------------------------
-$(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/views.sdc $(VIEW_FILES)
+# The constraints go out as signed off, one file a mode. The SDC that the
+# view session writes is only its own record of the slow corner.
+$(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/views.sdc $(VIEW_FILES) \
+                           constraints/%.func.sdc constraints/%.shift.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(call corner_views,$*,6_final,$(@D))
+	rm -f $(@D)/$*.sdc
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(@D)/
 	cp $(BUILD_ROOT)/$*/6_final.gds $(@D)/$*.gds
 	cp $(BUILD_ROOT)/$*/6_final.v $(@D)/$*.v
-	cd $(@D) && sha256sum $*.gds $*.lef $*.v $*.sdc $*_*.lib $*_*.spef > manifest.txt
+	cd $(@D) && sha256sum $*.gds $*.lef $*.v $*.func.sdc $*.shift.sdc $*_*.lib $*_*.spef > manifest.txt
 
 # --------------------------------------------------------------
 #  Integration and sign-off
