@@ -62,7 +62,7 @@ pdn-%:       $(BUILD_ROOT)/%/3_pdn.odb ;
 scan-%:      $(BUILD_ROOT)/%/4_scan.odb ;
 place-%:     $(BUILD_ROOT)/%/5_place.odb $(BUILD_ROOT)/%/5_place.png $(BUILD_ROOT)/%/1_synth.units.log ;
 cts-%:       $(BUILD_ROOT)/%/6_cts.odb ;
-route-%:     $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.png ;
+route-%:     $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.png $(BUILD_ROOT)/%/6_final_cells.png ;
 eco-%:       $(BUILD_ROOT)/%/6_final.odb ;
 gds-%:       $(BUILD_ROOT)/%/6_final.gds ;
 handoff-%:   $(HANDOFF)/%/manifest.txt ;
@@ -173,6 +173,10 @@ $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/8_eco.stamp
 $(BUILD_ROOT)/%/6_final.png: $(BUILD_ROOT)/%/6_final.odb
 	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*)" \
 	DEF=$(@D)/6_final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/6_final.png.log 2>&1
+
+$(BUILD_ROOT)/%/6_final_cells.png: $(BUILD_ROOT)/%/6_final.odb
+	LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*)" CELLS_ONLY=1 \
+	DEF=$(@D)/6_final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/6_final_cells.png.log 2>&1
 
 # --------------------------------------------------------------
 #  GDS
