@@ -268,11 +268,21 @@ ci-function:
 	$(SIGNOFF) run signoff/merge_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_merge_top
 
 # Every level from a clean checkout to GDS, then the whole sign-off run and
-# the project's own checks
+# the project's own checks after them. The two levels' runs read nothing of
+# each other's, so they run side by side.
+SIGNOFF_JOBS_merge_engine ?= 5
+SIGNOFF_JOBS_merge_top    ?= 8
+
 signoff: route gds handoff check equiv scan-sim xprop
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(SIGNOFF) run signoff/merge_engine.toml --out $(SIGNOFF_OUT)/merge_engine || status=1; \
-	$(SIGNOFF) run signoff/merge_top.toml --out $(SIGNOFF_OUT)/merge_top || status=1; \
+	$(SIGNOFF) run signoff/merge_engine.toml -j $(SIGNOFF_JOBS_merge_engine) --out $(SIGNOFF_OUT)/merge_engine \
+	  > $(SIGNOFF_OUT)/merge_engine.log 2>&1 & engine=$$!; \
+	$(SIGNOFF) run signoff/merge_top.toml -j $(SIGNOFF_JOBS_merge_top) --out $(SIGNOFF_OUT)/merge_top \
+	  > $(SIGNOFF_OUT)/merge_top.log 2>&1 & top=$$!; \
+	wait $$engine || status=1; \
+	wait $$top || status=1; \
+	for level in $(LEVELS); do echo "== $$level"; tail -n 40 $(SIGNOFF_OUT)/$$level.log; done; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
