@@ -1,0 +1,325 @@
+..
+   ============================================================
+   power.rst
+   Virus power and static IR drop of both levels
+   ============================================================
+
+==========================================
+Merge Engine Cluster: Power and IR Drop
+==========================================
+
+1 Design
+========
+
+The cluster takes its supply from a bump array over the whole top die. The
+top's mesh carries the current from the bumps down M9, M8 and M7 onto the
+M6 supply pins of the six partitions and onto its own straps in the spine.
+Inside a partition the M6 pins feed an M5 mesh and the M1 and M2 rails.
+
+The supply is signed off on static IR drop, with the power-virus workload,
+at the typical corner (TT, 0.70 V, 25 C) at which the sign-off command
+computes power and drop. The partition's figures are those of its sign-off
+run R012 and the top's those of R013. Each figure below names its run.
+
+2 Workload
+==========
+
+The virus is the testbench run ``virus`` at each level, which the sign-off
+configurations name as their power workload (``test=virus``, mode func,
+``clk`` at 714 ps). Its keys have random 64-bit deltas stored at width 64,
+so every decoder unpacks and the encoder packs at full width. Both
+testbenches fail the run if it takes more than 20,000 cycles. The table
+below gives the workload at each level.
+
+============== ============== ====== ========================== ============ =================
+Level          Case           Keys   Jobs                       Cycles after Run
+                                                                reset
+============== ============== ====== ========================== ============ =================
+merge_engine   ``virus``      16,563 one job, four lanes of     18,966       testbench, RTL
+                                     about 4,150 keys                        of R012
+merge_top      ``top_virus``  57,585 six jobs, one an engine,   16,230       R013, bench
+                                     about 2,400 keys a lane
+============== ============== ====== ========================== ============ =================
+
+The partition's testbench answers every read after 100 cycles. At the top
+the six engines share the two channel models, whose longest read latency
+in R013 was 185 cycles. Random deltas wrap, so one lane tends to win for
+long stretches and the merge tree switches less than in a sorted workload.
+The SRAMs are counted as accessed in every cycle whatever the workload
+does (section 3). Activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The table below gives the power of each level on the virus at TT.
+
+============================ ========== ============= ============ =========== ======================
+Level                        Power      SRAMs         Current at   At 1.25     Run
+                                                      0.70 V       times
+============================ ========== ============= ============ =========== ======================
+merge_engine                 131.4 mW   66.3 mW       188 mA       164.3 mW    R012
+merge_top, partitions        846 mW     6 x 66.3 mW   1.21 A       1,058 mW    R013, IR analysis
+included
+merge_top, own logic         about 58   none          about 83 mA  about 72 mW R013, less six times
+                             mW                                                R012
+============================ ========== ============= ============ =========== ======================
+
+The top counts each partition at the 131.4 mW of the partition's own run
+(R013, power group).
+
+3 SRAM power
+============
+
+The SRAM views of the kit are typical-only models whose Liberty does not
+describe a real macro's power. The specification therefore estimates each
+macro's power at full activity, as the table below gives. These figures
+are estimates.
+
+=================== ==================== ======= ============ ===============
+Macro               View                 Count   Estimate     Per partition
+=================== ==================== ======= ============ ===============
+128x64 1R1W         fakeregfile_128x64   4       2.0 mW       8.0 mW
+128x64 single-port  fakeram7_128x64      2       1.2 mW       2.4 mW
+64x64 1R1W          fakeregfile_64x64    1       1.5 mW       1.5 mW
+32x46               fakeregfile_32x46    1       0.4 mW       0.4 mW
+Total                                    8                    12.3 mW
+=================== ==================== ======= ============ ===============
+
+The power run adds each estimate (``power.macro_mw`` in the partition's
+limits) to the power that the macro's Liberty already states, and treats
+the sum as drawn in every cycle. R012 counts 66.3 mW of SRAM power in a
+partition, of which the estimates are 12.3 mW and the Liberty about
+54 mW. The power and drop figures of this document are therefore
+conservative by about 54 mW a partition, about 41% of the partition's
+power, and by about 324 mW at the top.
+
+4 Limits
+========
+
+The specification limits static drop to 3% of the supply on each rail at
+1.25 times virus power, and to 2% at every clock buffer and clock gate.
+Static drop scales with current, so these limits are 2.4% and 1.6% at
+virus power. The design specification (Merge Engine Cluster: Design
+Specification, section 5) shares them between the levels as the table
+below gives.
+
+====================================== ========= ====== ======== ========
+Limit, each rail                       Partition Top    Total    Total at
+                                                                 1.25x
+====================================== ========= ====== ======== ========
+Every cell                             0.6%      1.8%   2.4%     3.0%
+Every clock buffer and clock gate      0.3%      1.3%   1.6%     2.0%
+At 1.25 times: every cell              0.75%     2.25%  3.0%
+At 1.25 times: clock cells             0.375%    1.625% 2.0%
+====================================== ========= ====== ======== ========
+
+Each level is judged on its own share. A partition's cells see the drop at
+its supply pins plus its own, so the top's 1.3% covers the partitions'
+supply pins as well as the top's own clock cells. The sign-off command
+judges every cell against 0.6% and 1.8%, and ``make ir-clock`` judges the
+clock cells and the partition pins.
+
+5 Grid
+======
+
+5.1 Partition
+-------------
+
+The partition's grid is given in the table below. The pitch is that of a
+VDD and VSS pair.
+
+======= =========== ========== ========== ============================ ==============================
+Layer   Direction   Width, um  Spacing,   Pitch, um                    Use
+                               um
+======= =========== ========== ========== ============================ ==============================
+M1, M2  horizontal  0.018      --         row pitch                    rails of every row
+M5      vertical    0.216      0.072      2.16, and 1.08 over macros   mesh, and the macros' feed
+M6      horizontal  0.288      0.096      4.32                         supply pins, 17 a net
+======= =========== ========== ========== ============================ ==============================
+
+Via arrays join M1 to M2, M2 to M5 and M5 to M6 over the core. Over each
+macro, with a halo of 0.5 um, the M5 straps land on the macro's M4 supply
+bars and the M6 straps on the M5 straps. The M6 straps stop at the core
+edge (x 1.08 to 354.888 um), because at the outline they would cover the
+west edge's M6 signal pins.
+
+After R012 and R013, commit 8428281 swapped the vias onto the macros' M4
+bars for vias with one row of cuts and 0.072 um of M4, to clear rule
+M4.W.3 (section 8). No sign-off run has yet measured the drop with those
+vias.
+
+5.2 Top
+-------
+
+The top's grid is given in the table below. M5 and M6 serve the spine
+and stop at the partitions, whose abstracts block M1 to M6, and M7 to M9
+cover the whole die.
+
+======= =========== ========== ========== ========== ========================
+Layer   Direction   Width, um  Spacing,   Pitch, um  Share of the layer
+                               um
+======= =========== ========== ========== ========== ========================
+M1, M2  horizontal  0.018      --         row pitch  rails
+M5      vertical    0.12       0.072      2.16       outside the partitions
+M6      horizontal  0.288      0.096      4.32       outside the partitions
+M7      vertical    0.544      0.544      5.40       10% a net
+M8      horizontal  0.48       0.08       1.12       43% a net, power only
+M9      vertical    0.48       0.08       1.12       43% a net, power only
+======= =========== ========== ========== ========== ========================
+
+M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, in the spine and onto
+every partition's M6 pins, and M8 to M9 vias a cut pitch of 0.114 x
+0.114 um, because the default arrays break the cut spacing above M6. M7
+to M8 uses the default arrays. M8 and M9 straps stay below 0.5 um, where
+the spacing rule is 0.04 um.
+
+The bumps stand on a 50 um pitch with 16 um pads, as many as fit inside
+the die (9 columns by 10 rows, 45 a net), centred on it. The first bump is
+at x 32.416 um, y 14.760 um, and VDD and VSS alternate along rows and
+columns (VDD where column plus row is even). Each bump feeds every M9
+strap of its net under its pad over the pad's height, with one source a
+micron. The grid stage writes this list to the top's sign-off
+configuration as its supply sources.
+
+6 Hot spots and fixes
+=====================
+
+The table below gives each hot spot found after routing, its fix and the
+result.
+
+============================== ==================== ================================== ==================== ========
+Hot spot                       Before               Fix                                After                Runs
+============================== ==================== ================================== ==================== ========
+Partition, descriptor-queue    0.99% VDD,           M5 straps 0.216 um instead of      0.27% VDD,           R005,
+macro at the west end; rows    0.87% VSS            0.12 um, which doubles the cuts    0.39% VSS            R007
+ending against a macro, fed                         down to M2, and twice as dense
+from one side                                       over the macros (bacaf67)
+Partition, SRAM clock buffers  0.386% VDD,          buffers stood back 4 um from the   0.222% VDD,          R012
+at the macros' pin edge        0.358% VSS           macro's pin edge (c12c757)         0.204% VSS
+Top, partition pins; drop in   4.35% (stand-in)     M8 and M9 at 0.48 um on a 1.12 um  1.55% VDD,           R010
+M9 and M8                                           pitch, each bump fed over its pad  1.95% VSS, trial
+                                                    (0623e52)                          layout
+Top, north edge 54.5 um from   1.95% VSS, trial     array centred on the die, as many  1.08% VDD,           R010,
+the last bump row              layout               rows as fit (739ec0e)              1.11% VSS            R013
+============================== ==================== ================================== ==================== ========
+
+In R010 the top was solved again with one layer at a time made ideal. An
+ideal M9 took the drop from 4.35% to 0.38%, an ideal M8 to 2.17%, so the
+drop sat in the upper mesh. A denser M7 over the partitions was tried,
+cost 10 ps of setup after the ECO stage and needed a halo against V6 cut
+spacing, and was dropped.
+
+The table below gives the timing after these changes. Slack is the worst
+over both modes (func and shift) and every corner unless a corner is
+named.
+
+================================= ========================= ========================= ===================
+Build                             Setup                     Hold                      Run
+================================= ========================= ========================= ===================
+Partition, before the grid rework +1.5 ps (SS)              +4.7 ps (FF)              R005
+Partition, grid rework            +24.3 ps (SS)             not recorded              R007
+Partition, clock buffers stood    +28.5 ps SS, +103.6 ps    +22.5 ps SS, +16.1 ps TT, R012
+back                              TT, +143.4 ps FF          +8.8 ps FF
+Top, dense M8 and M9, centred     met at SS, TT and FF      met at SS, TT and FF      R013, slack group
+bumps, 100 um spine
+Flat, across the hierarchy        0.0 ps (through a lockup  +8.8 ps                   own check, build of
+                                  latch)                                              0ee9e91
+================================= ========================= ========================= ===================
+
+7 Results
+=========
+
+7.1 By level
+------------
+
+The table below gives the partition's drop in R012, at virus power and
+scaled to 1.25 times, against its shares.
+
+======================== ====== ================== ============ ============ ====================
+Group                    Rail   At virus power     At 1.25x     Share at     Run
+                                                                1.25x
+======================== ====== ================== ============ ============ ====================
+Every cell               VDD    at most 0.388%     at most      0.75%        R012, worse rail
+                                                   0.485%                    only
+Every cell               VSS    0.388% (2.72 mV)   0.485%       0.75%        R012
+Clock cells              VDD    0.222%             0.278%       0.375%       own check on R012
+Clock cells              VSS    0.204%             0.255%       0.375%       own check on R012
+Partition supply pins    both   0                  0            --           ideal sources
+======================== ====== ================== ============ ============ ====================
+
+R012 records only the worse rail of its drop, so the VDD figure is bounded
+by the VSS one. The worst cell is at the descriptor-queue macro. The
+partition's own analysis holds its M6 pins at the ideal supply, so its
+pins carry no drop at this level.
+
+The table below gives the top's drop in R013, from the stand-in of
+section 8, against its shares.
+
+======================== ====== ================== ============ ============ ====================
+Group                    Rail   At virus power     At 1.25x     Share at     Run
+                                                                1.25x
+======================== ====== ================== ============ ============ ====================
+Every cell               VDD    1.08%              1.35%        2.25%        R013, stand-in
+Every cell               VSS    1.11%              1.39%        2.25%        R013, stand-in
+Partition supply pins    VDD    1.08%              1.35%        1.625%       R013, stand-in
+Partition supply pins    VSS    1.11%              1.39%        1.625%       R013, stand-in
+Top's clock cells        VDD    0.61%              0.76%        1.625%       R013, stand-in
+Top's clock cells        VSS    0.61%              0.76%        1.625%       R013, stand-in
+======================== ====== ================== ============ ============ ====================
+
+The top's worst cells are the load cells on the partitions' pins, so every
+cell and the partition pins give the same figure.
+
+7.2 Across the levels
+---------------------
+
+A partition's cell sees the top's drop at the partition's pins plus the
+partition's own drop. The table below adds the worst of each, which
+bounds the sum, and scales it to 1.25 times.
+
+============================== ====== ================= ============ ======== ===============
+Group                          Rail   At virus power    At 1.25x     Limit    Runs
+============================== ====== ================= ============ ======== ===============
+Every cell                     VDD    at most 1.47%     at most      3%       R012, R013
+                                                        1.84%
+Every cell                     VSS    1.50%             1.87%        3%       R012, R013
+Clock cells in a partition     VDD    1.30%             1.63%        2%       R012, R013
+Clock cells in a partition     VSS    1.31%             1.64%        2%       R012, R013
+Clock cells of the top         VDD    0.61%             0.76%        2%       R013
+Clock cells of the top         VSS    0.61%             0.76%        2%       R013
+============================== ====== ================= ============ ======== ===============
+
+Both limits are met on both rails, with 1.1% to spare on every cell and
+0.36% at the clock cells.
+
+8 Sign-off analysis and stand-in
+================================
+
+The sign-off command's IR analysis of the top gives each partition's whole
+current, about 188 mA, to one node at the partition's centre column, where
+no partition draws it. The current converges on that node through the
+partition's M6 straps next to it (in R006 three of them carried about
+6.6 mA each into it), so the figure is that of the wiring around one
+node. The table below gives the command's figures beside the stand-in's.
+
+=============================== ======== ======== ======== ======== ======= =======
+Figure                          Command  Command  Stand-in Stand-in Limit   Run
+                                VDD      VSS      VDD      VSS
+=============================== ======== ======== ======== ======== ======= =======
+Every cell                      5.74%    6.49%    1.08%    1.11%    1.8%    R013
+Partition supply pins           --       --       1.08%    1.11%    1.3%    R013
+Top's clock cells               --       --       0.61%    0.61%    1.3%    R013
+=============================== ======== ======== ======== ======== ======= =======
+
+The R013 figures of the command are those of its IR analysis in that run,
+whose check group had not reported when the record was written. On the
+R006 layout, before the grid of R010, the command read 14.2% on VDD and
+11.4% on VSS, and the stand-in 4.35% at the partition pins (R010).
+
+The stand-in is ``make ir-clock``. It takes the command's analysis script
+and inputs from the sign-off run, and ``flow/checks/ir_spread.tcl`` solves
+the same network again with each partition's current (131.4 mW, R012)
+shared by length over its 17 M6 pin shapes (6,015 um) through load cells
+every 5 um, 1,190 a partition. ``flow/checks/ir_clock.py`` then judges the
+top's clock cells and the partition pins at 1.3% and every cell at 1.8%
+on each rail, and the partition's clock cells at 0.3% on the partition's
+own run. The top is judged on the stand-in, and the command's figure
+stays open as item ``merge_top:ir``.
