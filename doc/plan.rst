@@ -27,8 +27,8 @@ asynchronous crossing. Ports, formats and registers are specified in the
 interface specification (Merge Engine Cluster: Interface), which this
 document does not repeat.
 
-The targets are those of the Requirements, section Targets. The table
-below lists the ones that shape the design.
+The specification sets the targets in the table below, which are the ones
+that shape the design.
 
 =============================== ===========================================
 Item                            Target
@@ -283,9 +283,11 @@ node at its centre. The top's own check solves the same network again with
 each partition's current shared by length over its M6 supply pins, and
 judges the partition pins and the top's clock cells on that solve.
 
-Macro power is added at the Requirements' estimates: 2.0 mW per 128x64
-1R1W, 1.5 mW per 64x64 1R1W, 1.2 mW per 128x64 single-port and 0.4 mW per
-32x46, which is 12.3 mW per engine at ``FAN_IN`` = 4 (20.3 mW at 8).
+The specification estimates macro power at full activity as 2.0 mW per
+128x64 1R1W, 1.5 mW per 64x64 1R1W, 1.2 mW per 128x64 single-port and
+0.4 mW per 32x46, which is 12.3 mW per engine at ``FAN_IN`` = 4 (20.3 mW
+at 8). The SRAM views are typical only, so these figures are estimates,
+and the power analysis adds them to the power of the macros' Liberty.
 
 Static drop scales with current, so the 3% limit at 1.25 times virus power
 is 2.4% at the virus power that sign-off computes, and the 2% limit at clock

@@ -56,6 +56,6 @@ The own clock-cell IR check on this run's voltages reads 0.222% on VDD
 clock buffers were stood back, one of them read 0.386% and 0.358%.
 
 The macro power comes from the SRAMs' Liberty and, added to it, the
-Requirements' estimates (``power.macro_mw``), so the power and IR figures
+specification's estimates (``power.macro_mw``), so the power and IR figures
 are estimates and count the SRAMs about 54 mW higher than the estimates
 alone.

@@ -48,7 +48,7 @@ named.
 | Top cells (own logic) | 32,000 estimate | 56,547 synthesized | synthesis, 0ee9e91 |
 
 SRAM power in the power and IR figures comes from the macros' typical-only
-Liberty with the Requirements' estimates added on top of it, so those
+Liberty with the specification's estimates added on top of it, so those
 figures are estimates, and they count each partition's SRAMs about 54 mW
 higher than the estimates alone would.
 
