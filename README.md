@@ -114,7 +114,7 @@ repeat.
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, power and IR drop, integration notes |
 | rtl/ | SystemVerilog of both levels |
 | sim/macros/ | behavioural models of the SRAM macros |
 | tb/, tests/ | testbenches, cases and their generator, unit tests, own checks |
