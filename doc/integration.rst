@@ -262,6 +262,5 @@ Item                 Figure                                                     
 ``merge_top:ir``     the command's point load reads 5.74% VDD and 6.49% VSS      tool; the top is judged on the
                      against 1.8% (R013). The stand-in reads 1.08% VDD and       stand-in
                      1.11% VSS and passes.
-ir, levels, goals,   not reported in R013                                        open until the top's next full run
-record groups
+R013 groups          ir, levels, goals and record had not reported               open until the top's next full run
 ==================== =========================================================== ======================================

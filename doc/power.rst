@@ -51,16 +51,15 @@ glitch power is left out.
 
 The table below gives the power of each level on the virus at TT.
 
-============================ ========== ============= ============ =========== ======================
-Level                        Power      SRAMs         Current at   At 1.25     Run
-                                                      0.70 V       times
-============================ ========== ============= ============ =========== ======================
-merge_engine                 131.4 mW   66.3 mW       188 mA       164.3 mW    R012
-merge_top, partitions        846 mW     6 x 66.3 mW   1.21 A       1,058 mW    R013, IR analysis
-included
-merge_top, own logic         about 58   none          about 83 mA  about 72 mW R013, less six times
-                             mW                                                R012
-============================ ========== ============= ============ =========== ======================
+============================ =========== ============= ============ ============ ======================
+Level                        Power       SRAMs         Current at   At 1.25      Run
+                                                       0.70 V       times
+============================ =========== ============= ============ ============ ======================
+merge_engine                 131.4 mW    66.3 mW       188 mA       164.3 mW     R012
+merge_top, with partitions   846 mW      6 x 66.3 mW   1.21 A       1,058 mW     R013, IR analysis
+merge_top, own logic         about 58 mW none          about 83 mA  about 72 mW  R013, less six times
+                                                                                 R012
+============================ =========== ============= ============ ============ ======================
 
 The top counts each partition at the 131.4 mW of the partition's own run
 (R013, power group).
@@ -107,8 +106,8 @@ Limit, each rail                       Partition Top    Total    Total at
 ====================================== ========= ====== ======== ========
 Every cell                             0.6%      1.8%   2.4%     3.0%
 Every clock buffer and clock gate      0.3%      1.3%   1.6%     2.0%
-At 1.25 times: every cell              0.75%     2.25%  3.0%
-At 1.25 times: clock cells             0.375%    1.625% 2.0%
+Every cell, at 1.25 times              0.75%     2.25%  3.0%
+Clock cells, at 1.25 times             0.375%    1.625% 2.0%
 ====================================== ========= ====== ======== ========
 
 Each level is judged on its own share. A partition's cells see the drop at
@@ -141,10 +140,10 @@ bars and the M6 straps on the M5 straps. The M6 straps stop at the core
 edge (x 1.08 to 354.888 um), because at the outline they would cover the
 west edge's M6 signal pins.
 
-After R012 and R013, commit 8428281 swapped the vias onto the macros' M4
-bars for vias with one row of cuts and 0.072 um of M4, to clear rule
-M4.W.3 (section 8). No sign-off run has yet measured the drop with those
-vias.
+Commit 8428281, later than R012 and R013, swaps the vias onto the macros'
+M4 bars for vias with one row of cuts and 0.072 um of M4, to clear rule
+M4.W.3 (Merge Engine Cluster: Integration Notes, section 10). No sign-off
+run has yet measured the drop with those vias.
 
 5.2 Top
 -------
@@ -185,21 +184,21 @@ configuration as its supply sources.
 The table below gives each hot spot found after routing, its fix and the
 result.
 
-============================== ==================== ================================== ==================== ========
-Hot spot                       Before               Fix                                After                Runs
-============================== ==================== ================================== ==================== ========
-Partition, descriptor-queue    0.99% VDD,           M5 straps 0.216 um instead of      0.27% VDD,           R005,
-macro at the west end; rows    0.87% VSS            0.12 um, which doubles the cuts    0.39% VSS            R007
-ending against a macro, fed                         down to M2, and twice as dense
-from one side                                       over the macros (bacaf67)
-Partition, SRAM clock buffers  0.386% VDD,          buffers stood back 4 um from the   0.222% VDD,          R012
-at the macros' pin edge        0.358% VSS           macro's pin edge (c12c757)         0.204% VSS
-Top, partition pins; drop in   4.35% (stand-in)     M8 and M9 at 0.48 um on a 1.12 um  1.55% VDD,           R010
-M9 and M8                                           pitch, each bump fed over its pad  1.95% VSS, trial
-                                                    (0623e52)                          layout
-Top, north edge 54.5 um from   1.95% VSS, trial     array centred on the die, as many  1.08% VDD,           R010,
-the last bump row              layout               rows as fit (739ec0e)              1.11% VSS            R013
-============================== ==================== ================================== ==================== ========
+========== ============================== ============== ================================== ============== ========
+Level      Hot spot                       Before         Fix                                After          Runs
+========== ============================== ============== ================================== ============== ========
+Partition  descriptor-queue macro at the  0.99% VDD,     M5 straps 0.216 um instead of      0.27% VDD,     R005,
+           west end, and rows that end    0.87% VSS      0.12 um, which doubles the cuts    0.39% VSS      R007
+           against a macro and are fed                   down to M2, and twice as dense
+           from one side                                 over the macros (bacaf67)
+Partition  SRAM clock buffers at the      0.386% VDD,    buffers stood back 4 um from the   0.222% VDD,    R012
+           macros' pin edge               0.358% VSS     macro's pin edge (c12c757)         0.204% VSS
+Top        partition pins, with the drop  4.35%,         M8 and M9 at 0.48 um on a 1.12 um  1.55% VDD,     R010
+           in M9 and M8                   stand-in       pitch, each bump fed over its pad  1.95% VSS,
+                                                         (0623e52)                          trial layout
+Top        north edge, 54.5 um from the   1.95% VSS,     array centred on the die, as many  1.08% VDD,     R010,
+           last bump row                  trial layout   rows as fit (739ec0e)              1.11% VSS      R013
+========== ============================== ============== ================================== ============== ========
 
 In R010 the top was solved again with one layer at a time made ideal. An
 ideal M9 took the drop from 4.35% to 0.38%, an ideal M8 to 2.17%, so the
@@ -211,18 +210,19 @@ The table below gives the timing after these changes. Slack is the worst
 over both modes (func and shift) and every corner unless a corner is
 named.
 
-================================= ========================= ========================= ===================
-Build                             Setup                     Hold                      Run
-================================= ========================= ========================= ===================
-Partition, before the grid rework +1.5 ps (SS)              +4.7 ps (FF)              R005
-Partition, grid rework            +24.3 ps (SS)             not recorded              R007
-Partition, clock buffers stood    +28.5 ps SS, +103.6 ps    +22.5 ps SS, +16.1 ps TT, R012
-back                              TT, +143.4 ps FF          +8.8 ps FF
-Top, dense M8 and M9, centred     met at SS, TT and FF      met at SS, TT and FF      R013, slack group
-bumps, 100 um spine
-Flat, across the hierarchy        0.0 ps (through a lockup  +8.8 ps                   own check, build of
+========== ====================== ========================= ========================= ===================
+Level      Build                  Setup                     Hold                      Run
+========== ====================== ========================= ========================= ===================
+Partition  before the grid rework +1.5 ps (SS)              +4.7 ps (FF)              R005
+Partition  grid rework            +24.3 ps (SS)             not recorded              R007
+Partition  clock buffers stood    +28.5 ps SS, +103.6 ps    +22.5 ps SS, +16.1 ps TT, R012
+           back                   TT, +143.4 ps FF          +8.8 ps FF
+Top        dense M8 and M9,       met at SS, TT and FF      met at SS, TT and FF      R013, slack group
+           centred bumps, 100 um
+           spine
+Flat       across the hierarchy   0.0 ps (through a lockup  +8.8 ps                   own check, build of
                                   latch)                                              0ee9e91
-================================= ========================= ========================= ===================
+========== ====================== ========================= ========================= ===================
 
 7 Results
 =========
@@ -246,8 +246,8 @@ Partition supply pins    both   0                  0            --           ide
 ======================== ====== ================== ============ ============ ====================
 
 R012 records only the worse rail of its drop, so the VDD figure is bounded
-by the VSS one. The worst cell is at the descriptor-queue macro. The
-partition's own analysis holds its M6 pins at the ideal supply, so its
+by the VSS one. On the same grid in R007 the worst cell of both rails
+was at the descriptor-queue macro. The partition's own analysis holds its M6 pins at the ideal supply, so its
 pins carry no drop at this level.
 
 The table below gives the top's drop in R013, from the stand-in of
