@@ -13,7 +13,9 @@ Merge Engine Cluster: Integration Notes
 
 The cluster is handed off as the top ``merge_top``, which holds six placed
 copies of the hardened partition ``merge_engine``. Each level has its own
-set of views, and the top's GDS and netlist include the partitions. Ports,
+set of views. The top's GDS holds the partitions' layout, while its
+netlist and SPEF only instantiate ``merge_engine``, whose netlist and SPEF
+come with the partition's views. Ports,
 formats and registers are given in the interface specification (Merge
 Engine Cluster: Interface). Supply and IR drop are given in Merge Engine
 Cluster: Power and IR Drop.
@@ -66,8 +68,9 @@ without those helpers must set the same reference in its own way.
 3 Outline and pins
 ==================
 
-The outlines are given in the table below. The die areas are the
-specification's outline goals at RTL freeze.
+The outlines, fixed at RTL freeze, are given in the table below. The
+sign-off goals hold the die areas to at most 26,912 um2 for the partition
+and 222,900 um2 for the top.
 
 ============== ======================= ======================= ========== ==============
 Level          Die, um                 Core, um                Margin, um Die area, um2
@@ -160,7 +163,8 @@ Level          Ports                     Mode   Budget outside            Refere
 merge_engine   every port                func   400 ps of 714 ps          ``clk``
 merge_engine   every port                shift  4 ns of 10 ns             ``clk``
 merge_top      ``ch0_*``, ``ch1_*``      func   290 ps of 714 ps          ``clk``
-merge_top      ``rst_n``, ``scan_*``     func   290 ps of 714 ps          ``clk``
+merge_top      ``rst_n``, ``scan_in``,   func   290 ps of 714 ps          ``clk``
+               ``scan_out``
 merge_top      ``axi_*``                 func   780 ps of 1,428 ps        ``clk_reg_out``
 merge_top      ``axi_*``                 shift  4 ns of 10 ns             ``clk_reg``
 merge_top      every other port          shift  4 ns of 10 ns             ``clk``
@@ -170,6 +174,7 @@ A partition's ports are registered at the pin on both sides of the
 boundary, so the 400 ps leave 314 ps inside for the wire to the pin
 register and its setup. The channel budget assumes the controllers stand
 next to the west edge, and the AXI4-Lite budget a master across the die.
+``scan_en`` is held by case analysis in each mode and has no budget.
 
 7 Supply
 ========
@@ -195,8 +200,9 @@ Every flop is a scan flop. The top has eight chains from ``scan_in[7:0]``
 to ``scan_out[7:0]``, shifted with ``scan_en`` high at 100 MHz. Each
 chain runs through the top's own flops and then through the chain of the
 same number in each engine, ``u_engine0`` first, with a lockup latch
-(``scan_lockup_N_E``) where it enters a partition. An AND gate opened by ``scan_en`` feeds each
-partition's chain, so that its scan input stays at 0 in the func mode.
+(``scan_lockup_N_E``) where it enters a partition. An AND gate opened by
+``scan_en`` feeds each partition's chain, so that its scan input stays at
+0 in the func mode.
 
 Every scan flop of the kit drives QN, so a chain inverts once per flop and
 a bit leaves it inverted when its flop count is odd. The table below gives
@@ -233,7 +239,7 @@ specification, sections 4.4 and 4.6.
 ======================= ============ ================================================
 Register                Offset       Use
 ======================= ============ ================================================
-``BIST(e)``             0x11C+32e    write [0]=1 to start; read [0] running,
+``BIST(e)``             0x11C+32e    write [0]=1 to start, and read [0] running,
                                      [1] finished, [2] passed, [7:4] failing
                                      macro, [8] last start refused
 ``STATUS``              0x008        [21:16] self-test running, per engine
@@ -256,11 +262,11 @@ The table below lists the items that keep the top from sign-off.
 Item                 Figure                                                      State
 ==================== =========================================================== ======================================
 ``merge_top:drc``    4,945 markers of M4.W.3 inside ``u_engine2``, on the        commit 8428281 swaps those vias for
-                     partition's M4 to M5 supply via over an SRAM, whose M4      one row of cuts with 0.072 um of M4;
-                     patch is 0.096 um (R013). The partition's sampled DRC       no sign-off run has judged it yet
+                     partition's M4 to M5 supply via over an SRAM, whose M4      one row of cuts with 0.072 um of M4,
+                     patch is 0.096 um (R013). The partition's sampled DRC       and no sign-off run has judged it yet
                      has not drawn those windows.
-``merge_top:ir``     the command's point load reads 5.74% VDD and 6.49% VSS      tool; the top is judged on the
-                     against 1.8% (R013). The stand-in reads 1.08% VDD and       stand-in
+``merge_top:ir``     the command's point load reads 5.74% VDD and 6.49% VSS      a limit of the tool, so the top is
+                     against 1.8% (R013). The stand-in reads 1.08% VDD and       judged on the stand-in
                      1.11% VSS and passes.
 R013 groups          ir, levels, goals and record had not reported               open until the top's next full run
 ==================== =========================================================== ======================================
