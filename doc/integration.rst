@@ -61,9 +61,9 @@ replace the macros. The partition's SDCs derate the SRAMs by 10% for this
 reason, against 5% on the cells.
 
 The SDCs set the reference of the port budgets from the sign-off
-command's SDC helpers (``/opt/signoff/sdc.tcl``, ``at_mean_arrival``),
+command's SDC procedures (``/opt/signoff/sdc.tcl``, ``at_mean_arrival``),
 which put it at the mean clock arrival of the level's registers. A reader
-without those helpers must set the same reference in its own way.
+without those procedures must set the same reference in its own way.
 
 3 Outline and pins
 ==================
