@@ -1,6 +1,6 @@
 # ==============================================================
 #  sim.mk
-#  Scan shift and reset simulations of the netlists
+#  Scan shift, reset and self-test simulations of the netlists
 # ==============================================================
 
 SIM_THREADS ?= 4
@@ -100,3 +100,42 @@ xprop-fault:
 	  --out $(FAULT_DIR)/xprop_unreset.v
 	$(call xprop_run,merge_engine,$(FAULT_DIR)/xprop_unreset.v,$(FAULT_DIR)/xprop_fault)
 	@grep -q "^ERROR: .*xprop: FAIL" $(FAULT_DIR)/xprop_fault/sim.log && test "$$(cat $(FAULT_DIR)/xprop_fault/sim.rc)" = 1
+
+# --------------------------------------------------------------
+#  Self-test of every engine at the top
+# --------------------------------------------------------------
+# The top testbench runs on both final netlists, and the report module
+# prints each engine's result as the bench reads it over AXI4-Lite. The
+# fault run passes only when every engine fails at the faulty model's macro.
+#
+# The flops start at random values (-initreg), as at power-up and in the
+# sign-off command's gate-level runs. From X, the register clock's pulse on
+# the first core edge is X. The bench's AXI4-Lite master counts it as an
+# edge, and its reset check then fails on outputs not yet reset.
+BIST_DIR    = $(BUILD_ROOT)/merge_top/bist_gate
+BIST_SEED  ?= 1
+BIST_FAULT ?= fakeregfile_128x64
+BIST_BENCH := tb/top_channel.sv tb/top_axi_master.sv tb/merge_top_tb.sv tests/bist/top_bist_report.sv
+
+# $(1) run, $(2) plusargs, $(3) checker options
+define bist_run
+	$(call sim_sources,$(BIST_DIR)/$(1),$(SIM_NETLISTS_merge_top))
+	printf '%s\n' $(BIST_BENCH) >> $(BIST_DIR)/$(1)/files.f
+	start=$$(date +%s); \
+	$(SIM_RUN) -initreg random:$(BIST_SEED) -f $(BIST_DIR)/$(1)/files.f --top merge_top_tb --top top_bist_report \
+	  $(2) > $(BIST_DIR)/$(1)/sim.log 2>&1; echo $$? > $(BIST_DIR)/$(1)/sim.rc; \
+	echo "bist-gate: $(1) run $(2), $$(( $$(date +%s) - start )) s, exit $$(cat $(BIST_DIR)/$(1)/sim.rc)"
+	@grep -e '^bist: ' -e '^summary: ' -e 'ERROR' -e '^BENCH ' $(BIST_DIR)/$(1)/sim.log | head -n 40
+	python3 tests/bist/check_results.py --log $(BIST_DIR)/$(1)/sim.log --rc $(BIST_DIR)/$(1)/sim.rc \
+	  --name bist-gate-$(1) $(3)
+endef
+
+.PHONY: bist-gate bist-gate-pass bist-gate-fault
+
+bist-gate: bist-gate-pass bist-gate-fault
+
+bist-gate-pass:
+	$(call bist_run,pass,+test=bist)
+
+bist-gate-fault:
+	$(call bist_run,fault,+test=bist_fault +sram_fault=$(BIST_FAULT),--fault $(BIST_FAULT))
