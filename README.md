@@ -103,6 +103,7 @@ machine's `signoff` command, which is the project's sign-off.
     make place            # synthesis to placement, both levels
     make route            # clock tree and routing, both levels
     make gds handoff      # GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+    make bist-gate        # every engine's self-test on the final netlists, passing and with an SRAM fault
     make ci               # the test command of continuous integration
     make signoff          # every level from a clean checkout, the sign-off runs and own checks
 
