@@ -209,6 +209,31 @@ module merge_engine_tb;
     foreach (jobs[j]) queue_job(j);
   endtask
 
+  // Copy of a job with every run moved up by shift lanes, appended to jobs
+  function automatic int add_shifted_job(int index, int shift);
+    engine_job job  = jobs[index];
+    engine_job copy = new();
+    int        from;
+
+    copy.index = jobs.size();
+    for (int lane = 0; lane < FAN_IN; lane++) begin
+      from                        = (lane - shift + FAN_IN) % FAN_IN;
+      copy.lane_desc[lane]        = job.lane_desc[from];
+      copy.lane_desc[lane][38:35] = 4'(lane);
+      copy.run_empty[lane]        = job.run_empty[from];
+      copy.run_start[lane]        = job.run_start[from];
+      copy.run_end[lane]          = job.run_end[from];
+    end
+    copy.out_desc    = job.out_desc;
+    copy.out_start   = job.out_start;
+    copy.expect_tag  = job.expect_tag;
+    copy.expect_len  = job.expect_len;
+    copy.expect_keys = job.expect_keys;
+    copy.image       = job.image;
+    jobs.push_back(copy);
+    return copy.index;
+  endfunction
+
   // As the dispatcher, the feeder starts a job only while fewer than
   // JOB_DEPTH sent jobs wait for their result. With feed_ahead it offers
   // every beat at once, so desc_ready alone keeps the lane queues in bounds.
@@ -505,6 +530,8 @@ module merge_engine_tb;
   // ============================================================
   // Tests
   // ============================================================
+  localparam longint unsigned WINDOW_CYCLES = 9500;
+
   string test_name = "";
   string case_name = "";
 
@@ -512,6 +539,7 @@ module merge_engine_tb;
     longint unsigned duration;
     longint unsigned points [6];
     longint unsigned bist_length;
+    longint unsigned window_start;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -710,6 +738,26 @@ module merge_engine_tb;
         if (ctl_busy) pulse_bist_start(1'b0, 1'b1, 4'd15);
         wait_results(2 * jobs.size());
         if (bist_done_count != 2) fail("bist", $sformatf("%0d self-tests finished, expected 2", bist_done_count));
+      end
+
+      "one_lane": begin
+        wait_results(jobs.size());
+        $display("%0d jobs done in %0d cycles after reset", jobs.size(), cycle - release_cycle);
+
+        // Each lane in turn carries the long run with nine request cycles in
+        // ten stalled. The run then lasts about 8,750 cycles if the lane asks
+        // for every slot as soon as it frees. A lane that sits on a free slot
+        // until its next release takes far longer.
+        rd_req_stall_pct = 90;
+        for (int shift = 1; shift <= FAN_IN; shift++) begin
+          window_start = cycle;
+          queue_job(add_shifted_job(0, shift));
+          wait_results(shift + 1);
+          $display("long run on lane %0d done in %0d cycles with the request port stalled", (shift + FAN_IN - 1) % FAN_IN, cycle - window_start);
+          if (cycle - window_start > WINDOW_CYCLES)
+            fail("read", $sformatf("long run on lane %0d took %0d cycles with the request port stalled, more than %0d",
+                                   (shift + FAN_IN - 1) % FAN_IN, cycle - window_start, WINDOW_CYCLES));
+        end
       end
 
       "bist_fault": begin
