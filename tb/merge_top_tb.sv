@@ -1501,6 +1501,19 @@ module merge_top_tb;
     if (axi_irq !== 1'b0)
       report("axi_irq high after every result was popped");
     expect_core_idle("after every result");
+
+    // With most write slots refused while all six engines write, every
+    // packer runs out of write buffer room inside a block
+    channel0.write_stall_percent = 85;
+    channel1.write_stall_percent = 85;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      index = new_instance(5, 1'b1);
+      submit(index, engine);
+    end
+    drain(1'b0);
+    channel0.write_stall_percent = 0;
+    channel1.write_stall_percent = 0;
+    expect_core_idle("after the jobs with writes held back");
   endtask
 
   task automatic test_busy();

@@ -54,12 +54,13 @@ module top_channel #(
   // ==========================================================
 
   // The testbench changes these between phases of a run.
-  int latency       = 96;
-  int jitter        = 16;
-  int ack_latency   = 12;
-  int ack_jitter    = 24;
-  int stall_percent = 0;
-  int capacity      = 128;
+  int latency             = 96;
+  int jitter              = 16;
+  int ack_latency         = 12;
+  int ack_jitter          = 24;
+  int stall_percent       = 0;
+  int write_stall_percent = 0;
+  int capacity            = 128;
 
   // Acknowledgements of a held engine pass only while its pass count
   // lasts.
@@ -343,7 +344,7 @@ module top_channel #(
           read_turn = 1'b0;
         end else begin
           rd_rsp_valid_d = 1'b0;
-          wr_req_ready_d = 1'b1;
+          wr_req_ready_d = !(write_stall_percent > 0 && $urandom_range(99, 0) < write_stall_percent);
           if (index >= 0)
             read_turn = 1'b1;
         end
