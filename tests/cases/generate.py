@@ -20,6 +20,7 @@ INPUT_BASE     = 0x100
 OVER_READ      = 16
 OUTPUT_ALIGN   = 0x400
 CHANNEL_UNITS  = 4
+UPPER_UNITS    = 1 << 17
 # workloads keep their length at any fan-in
 LANE_SCALE     = 8 // FAN_IN
 MAX_KEYS       = 60000
@@ -460,6 +461,36 @@ def top_contention():
     return case
 
 
+def carry_keys():
+    """Key pairs that agree on the 32 bits below bit top + 1 and borrow
+    from every bit under them, for each top from 32 to 62."""
+    keys = []
+    key = 0
+    for top in range(32, 63):
+        low_mask = (1 << (top - 31)) - 1
+        before = key | low_mask
+        key = (before & ~low_mask) + (1 << (top + 1))
+        keys += [before, key]
+    return keys
+
+
+def top_carry():
+    # Lane 0 of each job holds the carry pairs in a run that crosses a
+    # multiple of 2**17 units, where the fetcher's unit count carries into
+    # its upper half. The other lanes hold keys above all of them.
+    case = Case("top_carry", 113)
+    rng = case.rng
+    sweep = encode_run(carry_keys())
+    for engine in range(ENGINES):
+        case.next_unit = (engine + 1) * UPPER_UNITS - len(sweep) // UNIT_WORDS // 2
+        runs = [sweep]
+        for _ in range(FAN_IN - 1):
+            runs.append(encode_run(walk(rng, rng.randint(16, 40), 20,
+                                        MASK64 + 1 - (1 << 32) + rng.getrandbits(28))))
+        case.add_job(runs, engine=engine)
+    return case
+
+
 def check_contention(case):
     spans = [(start, len(words) // UNIT_WORDS) for start, words in case.runs]
     spans += [(output & ((1 << 34) - 1), result.length)
@@ -477,7 +508,7 @@ def check_contention(case):
 def main():
     cases = [edge(), sustained(), one_lane(), virus(), multijob(),
              random_case("random1", 110), random_case("random2", 111), width_sweep(),
-             top_sustained(), top_virus(), top_basic(), top_contention()]
+             top_sustained(), top_virus(), top_basic(), top_contention(), top_carry()]
 
     print(f"{'case':<16} {'jobs':>4} {'keys':>7} {'bits/key':>8} {'words':>7}")
     for case in cases:
