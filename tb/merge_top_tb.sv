@@ -1905,6 +1905,12 @@ module merge_top_tb;
     if (data !== ID_VALUE)
       report($sformatf("ID read beside a write returned %h", data));
     reg_expect(REG_JOB_TAG, 32'h55, "JOB_TAG");
+
+    // one job per engine on the carry case
+    load_case("top_carry");
+    run_case_jobs(1'b0, 0);
+    drain(1'b0);
+    expect_core_idle("after the carry case");
   endtask
 
   task automatic test_random();
