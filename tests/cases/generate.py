@@ -47,8 +47,8 @@ class Case:
         self.next_unit = INPUT_BASE
         self.tags = self.rng.sample(range(128), 128)
 
-    def place(self, words):
-        start = align_up(self.next_unit, self.align)
+    def place(self, words, unit=None):
+        start = align_up(self.next_unit if unit is None else unit, self.align)
         self.memory.update({start * UNIT_WORDS + offset: word
                             for offset, word in enumerate(words)})
         self.runs.append((start, words))
@@ -60,17 +60,20 @@ class Case:
         for index in range(0, len(runs), FAN_IN):
             self.add_job(runs[index:index + FAN_IN], tag=tag + 0x20 * (index // FAN_IN))
 
-    def add_job(self, runs, engine=ANY_ENGINE, tag=None):
-        """Add a job from FAN_IN encoded runs, None for an empty lane."""
+    def add_job(self, runs, engine=ANY_ENGINE, tag=None, units=None):
+        """Add a job from FAN_IN encoded runs, None for an empty lane.
+        units, if given, names the lowest start unit of each run."""
         if len(runs) != FAN_IN:
             raise ValueError(f"{self.name}: job with {len(runs)} lanes")
         if tag is None:
             tag = self.tags[len(self.jobs)]
+        if units is None:
+            units = [None] * FAN_IN
 
         descriptors = []
         for lane, words in enumerate(runs):
             if words:
-                descriptors.append(run_descriptor(self.place(words), lane, tag))
+                descriptors.append(run_descriptor(self.place(words, units[lane]), lane, tag))
             else:
                 descriptors.append(run_descriptor(0, lane, tag, empty=True))
         self.jobs.append((engine, tag, descriptors))
@@ -475,19 +478,20 @@ def carry_keys():
 
 
 def top_carry():
-    # Lane 0 of each job holds the carry pairs in a run that crosses a
-    # multiple of 2**17 units, where the fetcher's unit count carries into
-    # its upper half. The other lanes hold keys above all of them.
+    # Lane 0 of each job holds the carry pairs and the other lanes hold keys
+    # above all of them. Every run crosses a multiple of 2**17 units, a
+    # different one for each lane of each engine, where the fetcher's unit
+    # count carries into its upper half.
     case = Case("top_carry", 113)
     rng = case.rng
-    sweep = encode_run(carry_keys())
     for engine in range(ENGINES):
-        case.next_unit = (engine + 1) * UPPER_UNITS - len(sweep) // UNIT_WORDS // 2
-        runs = [sweep]
+        runs = [encode_run(carry_keys())]
         for _ in range(FAN_IN - 1):
-            runs.append(encode_run(walk(rng, rng.randint(16, 40), 20,
+            runs.append(encode_run(walk(rng, rng.randint(80, 120), 20,
                                         MASK64 + 1 - (1 << 32) + rng.getrandbits(28))))
-        case.add_job(runs, engine=engine)
+        units = [(engine * FAN_IN + lane + 1) * UPPER_UNITS - len(words) // UNIT_WORDS // 2
+                 for lane, words in enumerate(runs)]
+        case.add_job(runs, engine=engine, units=units)
     return case
 
 
