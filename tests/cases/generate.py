@@ -20,6 +20,7 @@ INPUT_BASE     = 0x100
 OVER_READ      = 16
 OUTPUT_ALIGN   = 0x400
 CHANNEL_UNITS  = 4
+UPPER_UNITS    = 1 << 17
 # workloads keep their length at any fan-in
 LANE_SCALE     = 8 // FAN_IN
 MAX_KEYS       = 60000
@@ -46,8 +47,8 @@ class Case:
         self.next_unit = INPUT_BASE
         self.tags = self.rng.sample(range(128), 128)
 
-    def place(self, words):
-        start = align_up(self.next_unit, self.align)
+    def place(self, words, unit=None):
+        start = align_up(self.next_unit if unit is None else unit, self.align)
         self.memory.update({start * UNIT_WORDS + offset: word
                             for offset, word in enumerate(words)})
         self.runs.append((start, words))
@@ -59,17 +60,20 @@ class Case:
         for index in range(0, len(runs), FAN_IN):
             self.add_job(runs[index:index + FAN_IN], tag=tag + 0x20 * (index // FAN_IN))
 
-    def add_job(self, runs, engine=ANY_ENGINE, tag=None):
-        """Add a job from FAN_IN encoded runs, None for an empty lane."""
+    def add_job(self, runs, engine=ANY_ENGINE, tag=None, units=None):
+        """Add a job from FAN_IN encoded runs, None for an empty lane.
+        units, if given, names the lowest start unit of each run."""
         if len(runs) != FAN_IN:
             raise ValueError(f"{self.name}: job with {len(runs)} lanes")
         if tag is None:
             tag = self.tags[len(self.jobs)]
+        if units is None:
+            units = [None] * FAN_IN
 
         descriptors = []
         for lane, words in enumerate(runs):
             if words:
-                descriptors.append(run_descriptor(self.place(words), lane, tag))
+                descriptors.append(run_descriptor(self.place(words, units[lane]), lane, tag))
             else:
                 descriptors.append(run_descriptor(0, lane, tag, empty=True))
         self.jobs.append((engine, tag, descriptors))
@@ -460,6 +464,37 @@ def top_contention():
     return case
 
 
+def carry_keys():
+    """Key pairs that agree on the 32 bits below bit top + 1 and borrow
+    from every bit under them, for each top from 32 to 62."""
+    keys = []
+    key = 0
+    for top in range(32, 63):
+        low_mask = (1 << (top - 31)) - 1
+        before = key | low_mask
+        key = (before & ~low_mask) + (1 << (top + 1))
+        keys += [before, key]
+    return keys
+
+
+def top_carry():
+    # Lane 0 of each job holds the carry pairs and the other lanes hold keys
+    # above all of them. Every run crosses a multiple of 2**17 units, a
+    # different one for each lane of each engine, where the fetcher's unit
+    # count carries into its upper half.
+    case = Case("top_carry", 113)
+    rng = case.rng
+    for engine in range(ENGINES):
+        runs = [encode_run(carry_keys())]
+        for _ in range(FAN_IN - 1):
+            runs.append(encode_run(walk(rng, rng.randint(80, 120), 20,
+                                        MASK64 + 1 - (1 << 32) + rng.getrandbits(28))))
+        units = [(engine * FAN_IN + lane + 1) * UPPER_UNITS - len(words) // UNIT_WORDS // 2
+                 for lane, words in enumerate(runs)]
+        case.add_job(runs, engine=engine, units=units)
+    return case
+
+
 def check_contention(case):
     spans = [(start, len(words) // UNIT_WORDS) for start, words in case.runs]
     spans += [(output & ((1 << 34) - 1), result.length)
@@ -477,7 +512,7 @@ def check_contention(case):
 def main():
     cases = [edge(), sustained(), one_lane(), virus(), multijob(),
              random_case("random1", 110), random_case("random2", 111), width_sweep(),
-             top_sustained(), top_virus(), top_basic(), top_contention()]
+             top_sustained(), top_virus(), top_basic(), top_contention(), top_carry()]
 
     print(f"{'case':<16} {'jobs':>4} {'keys':>7} {'bits/key':>8} {'words':>7}")
     for case in cases:
