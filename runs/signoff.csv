@@ -13,15 +13,15 @@ merge_engine,synth_cells,87051
 merge_engine,timed_endpoints,90044
 merge_engine,wire_length_um,616492
 merge_top,bench_min_engine_keys_per_kcycle,997
-merge_top,cell_area_um2,11824.5
-merge_top,core_area_um2,42391.6
-merge_top,die_area_um2,218132
+merge_top,cell_area_um2,11947.6
+merge_top,core_area_um2,47113.2
+merge_top,die_area_um2,222896
 merge_top,excepted_endpoints,0
 merge_top,exceptions,2
-merge_top,hold_slack_ns,-0.035347
+merge_top,hold_slack_ns,0.001775
 merge_top,period_ns,0.714
-merge_top,power_mw,840.521
-merge_top,setup_slack_ns,-0.029407
-merge_top,synth_cells,56551
-merge_top,timed_endpoints,75469
-merge_top,wire_length_um,1.24058e+06
+merge_top,power_mw,845.589
+merge_top,setup_slack_ns,0
+merge_top,synth_cells,56541
+merge_top,timed_endpoints,75421
+merge_top,wire_length_um,1.24181e+06
