@@ -38,5 +38,6 @@ R011  merge_engine     eco          0         0          0        0         0   
 R012  merge_engine     sign-off     +28.5     0          +8.8     0         0     15,104      r012_partition_signoff.rst
 R013  merge_top        sign-off     met       0          met      0         0     12,127      r013_top_signoff.rst
 R014  merge_engine     sign-off     +28.5     0          +8.8     0         0     15,104      r014_partition_supply_vias.rst
+R015  merge_top        sign-off     0.0       0          +1.8     0         0     11,948      r015_top_signoff.rst
 R016  both             function     --        --         --       --        --    --          r016_mutants.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
