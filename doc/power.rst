@@ -18,8 +18,9 @@ Inside a partition the M6 pins feed an M5 mesh and the M1 and M2 rails.
 
 The supply is signed off on static IR drop, with the power-virus workload,
 at the typical corner (TT, 0.70 V, 25 C) at which the sign-off command
-computes power and drop. The partition's figures are those of its sign-off
-run R012 and the top's those of R013. Each figure below names its run.
+computes power and drop. The figures are those of the partition's run
+R014 and the top's run R015, which the clean run R017 repeats, and of
+earlier runs where named. Each figure below names its run.
 
 2 Workload
 ==========
@@ -55,14 +56,14 @@ The table below gives the power of each level on the virus at TT.
 Level                        Power       SRAMs         Current at   At 1.25      Run
                                                        0.70 V       times
 ============================ =========== ============= ============ ============ ======================
-merge_engine                 131.4 mW    66.3 mW       188 mA       164.3 mW     R012
-merge_top, with partitions   846 mW      6 x 66.3 mW   1.21 A       1,058 mW     R013, IR analysis
-merge_top, own logic         about 58 mW none          about 83 mA  about 72 mW  R013, less six times
-                                                                                 R012
+merge_engine                 131.4 mW    66.3 mW       188 mA       164.3 mW     R014
+merge_top, with partitions   845.6 mW    6 x 66.3 mW   1.21 A       1,057 mW     R015
+merge_top, own logic         57.2 mW     none          82 mA        71.5 mW      R015, less six times
+                                                                                 R014
 ============================ =========== ============= ============ ============ ======================
 
 The top counts each partition at the 131.4 mW of the partition's own run
-(R013, power group).
+(R015, power group: 788.4 mW for the six).
 
 3 SRAM power
 ============
@@ -140,10 +141,10 @@ bars and the M6 straps on the M5 straps. The M6 straps stop at the core
 edge (x 1.08 to 354.888 um), because at the outline they would cover the
 west edge's M6 signal pins.
 
-Commit 8428281, later than R012 and R013, swaps the vias onto the macros'
-M4 bars for vias with one row of cuts and 0.072 um of M4, to clear rule
-M4.W.3 (Merge Engine Cluster: Integration Notes, section 10). No sign-off
-run has yet measured the drop with those vias.
+The vias onto the macros' M4 bars have one row of cuts and 0.072 um of
+M4 (commit 8428281), to clear rule M4.W.3. With half the cuts of the
+earlier two-row vias, the partition's worst drop moved to the descriptor
+queue's macro and rose from 0.388% to 0.420% on VSS (R014).
 
 5.2 Top
 -------
@@ -217,11 +218,15 @@ Partition  before the grid rework +1.5 ps (SS)              +4.7 ps (FF)        
 Partition  grid rework            +24.3 ps (SS)             not recorded              R007
 Partition  clock buffers stood    +28.5 ps SS, +103.6 ps    +22.5 ps SS, +16.1 ps TT, R012
            back                   TT, +143.4 ps FF          +8.8 ps FF
+Partition  one-row macro vias     +28.5 ps SS, +103.6 ps    +22.5 ps SS, +16.1 ps TT, R014
+                                  TT, +143.4 ps FF          +8.8 ps FF
 Top        dense M8 and M9,       met at SS, TT and FF      met at SS, TT and FF      R013, slack group
            centred bumps, 100 um
            spine
-Flat       across the hierarchy   0.0 ps (through a lockup  +8.8 ps                   own check, build of
-                                  latch)                                              0ee9e91
+Top        partitions of R014     0.0 ps at SS, TT and FF   +29.5 ps SS, +25.4 ps TT, R015
+                                  (lockup latches borrow)   +1.8 ps FF (shift)
+Flat       across the hierarchy   0.0 ps (through a lockup  +8.8 ps                   own check on the
+                                  latch)                                              build of R015
 ========== ====================== ========================= ========================= ===================
 
 7 Results
@@ -230,39 +235,37 @@ Flat       across the hierarchy   0.0 ps (through a lockup  +8.8 ps             
 7.1 By level
 ------------
 
-The table below gives the partition's drop in R012, at virus power and
+The table below gives the partition's drop in R014, at virus power and
 scaled to 1.25 times, against its shares.
 
 ======================== ====== ================== ============ ============ ====================
 Group                    Rail   At virus power     At 1.25x     Share at     Run
                                                                 1.25x
 ======================== ====== ================== ============ ============ ====================
-Every cell               VDD    at most 0.388%     at most      0.75%        R012, worse rail
-                                                   0.485%                    only
-Every cell               VSS    0.388% (2.72 mV)   0.485%       0.75%        R012
-Clock cells              VDD    0.222%             0.278%       0.375%       own check on R012
-Clock cells              VSS    0.204%             0.255%       0.375%       own check on R012
+Every cell               VDD    0.323% (2.26 mV)   0.404%       0.75%        R014
+Every cell               VSS    0.420% (2.94 mV)   0.525%       0.75%        R014
+Clock cells              VDD    0.222%             0.278%       0.375%       own check on R014
+Clock cells              VSS    0.204%             0.255%       0.375%       own check on R014
 Partition supply pins    both   0                  0            --           ideal sources
 ======================== ====== ================== ============ ============ ====================
 
-R012 records only the worse rail of its drop, so the VDD figure is bounded
-by the VSS one. On the same grid in R007 the worst cell of both rails
-was at the descriptor-queue macro. The partition's own analysis holds its M6 pins at the ideal supply, so its
-pins carry no drop at this level.
+The worst cell of both rails is at the descriptor queue's macro
+(``u_fetcher.u_queue.g_32x46.u_macro``). The partition's own analysis holds
+its M6 pins at the ideal supply, so its pins carry no drop at this level.
 
-The table below gives the top's drop in R013, from the stand-in of
+The table below gives the top's drop in R015, from the stand-in of
 section 8, against its shares.
 
 ======================== ====== ================== ============ ============ ====================
 Group                    Rail   At virus power     At 1.25x     Share at     Run
                                                                 1.25x
 ======================== ====== ================== ============ ============ ====================
-Every cell               VDD    1.08%              1.35%        2.25%        R013, stand-in
-Every cell               VSS    1.11%              1.39%        2.25%        R013, stand-in
-Partition supply pins    VDD    1.08%              1.35%        1.625%       R013, stand-in
-Partition supply pins    VSS    1.11%              1.39%        1.625%       R013, stand-in
-Top's clock cells        VDD    0.61%              0.76%        1.625%       R013, stand-in
-Top's clock cells        VSS    0.61%              0.76%        1.625%       R013, stand-in
+Every cell               VDD    1.076%             1.345%       2.25%        R015, stand-in
+Every cell               VSS    1.078%             1.348%       2.25%        R015, stand-in
+Partition supply pins    VDD    1.076%             1.345%       1.625%       R015, stand-in
+Partition supply pins    VSS    1.078%             1.348%       1.625%       R015, stand-in
+Top's clock cells        VDD    0.609%             0.761%       1.625%       R015, stand-in
+Top's clock cells        VSS    0.599%             0.749%       1.625%       R015, stand-in
 ======================== ====== ================== ============ ============ ====================
 
 The top's worst cells are the load cells on the partitions' pins, so every
@@ -278,39 +281,38 @@ bounds the sum, and scales it to 1.25 times.
 ============================== ====== ================= ============ ======== ===============
 Group                          Rail   At virus power    At 1.25x     Limit    Runs
 ============================== ====== ================= ============ ======== ===============
-Every cell                     VDD    at most 1.47%     at most      3%       R012, R013
-                                                        1.84%
-Every cell                     VSS    1.50%             1.87%        3%       R012, R013
-Clock cells in a partition     VDD    1.30%             1.63%        2%       R012, R013
-Clock cells in a partition     VSS    1.31%             1.64%        2%       R012, R013
-Clock cells of the top         VDD    0.61%             0.76%        2%       R013
-Clock cells of the top         VSS    0.61%             0.76%        2%       R013
+Every cell                     VDD    1.40%             1.75%        3%       R014, R015
+Every cell                     VSS    1.50%             1.87%        3%       R014, R015
+Clock cells in a partition     VDD    1.30%             1.62%        2%       R014, R015
+Clock cells in a partition     VSS    1.28%             1.60%        2%       R014, R015
+Clock cells of the top         VDD    0.61%             0.76%        2%       R015
+Clock cells of the top         VSS    0.60%             0.75%        2%       R015
 ============================== ====== ================= ============ ======== ===============
 
 Both limits are met on both rails, with 1.1% to spare on every cell and
-0.36% at the clock cells.
+0.38% at the clock cells.
 
 8 Sign-off analysis and stand-in
 ================================
 
-The sign-off command's IR analysis of the top gives each partition's whole
-current, about 188 mA, to one node at the partition's centre column, where
-no partition draws it. The current converges on that node through the
-partition's M6 straps next to it (in R006 three of them carried about
-6.6 mA each into it), so the figure is that of the wiring around one
-node. The table below gives the command's figures beside the stand-in's.
+The sign-off command's IR analysis of the top puts each partition's whole
+current, 187.7 mA, on the top's grid only at the partition's centre column
+(x 280.368 um), one point on each of its 17 M6 pins, 8.7 to 18.4 mA a
+point, while the partition draws it along its 354 um length. The figure
+is therefore that of the grid around one column of each strip (R015,
+which gives the lines of the command's files). The table below gives the
+command's figures beside the stand-in's.
 
 =============================== ======== ======== ======== ======== ======= =======
 Figure                          Command  Command  Stand-in Stand-in Limit   Run
                                 VDD      VSS      VDD      VSS
 =============================== ======== ======== ======== ======== ======= =======
-Every cell                      5.74%    6.49%    1.08%    1.11%    1.8%    R013
-Partition supply pins           --       --       1.08%    1.11%    1.3%    R013
-Top's clock cells               --       --       0.61%    0.61%    1.3%    R013
+Every cell                      5.74%    6.48%    1.08%    1.08%    1.8%    R015
+Partition supply pins           --       --       1.08%    1.08%    1.3%    R015
+Top's clock cells               --       --       0.61%    0.60%    1.3%    R015
 =============================== ======== ======== ======== ======== ======= =======
 
-The R013 figures of the command are those of its IR analysis in that run,
-whose check group had not reported when the record was written. On the
+The command read the same on R013's layout. On the
 R006 layout, before the grid of R010, the command read 14.2% on VDD and
 11.4% on VSS, and the stand-in 4.35% at the partition pins (R010).
 
