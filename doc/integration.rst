@@ -21,7 +21,8 @@ Engine Cluster: Interface). Supply and IR drop are given in Merge Engine
 Cluster: Power and IR Drop.
 
 The design is not signed off. The partition passes the sign-off command
-in full (R012), and the top is open on the items of section 10.
+in full (R014, and again in the clean run R017), and the top is open on
+the item of section 10.
 
 2 Views
 =======
@@ -206,8 +207,8 @@ same number in each engine, ``u_engine0`` first, with a lockup latch
 
 Every scan flop of the kit drives QN, so a chain inverts once per flop and
 a bit leaves it inverted when its flop count is odd. The table below gives
-the chains from the flow's chain records (``scan_chains.txt``) of the top
-behind R013 and of the partition in the latest build.
+the chains from the flow's chain records (``scan_chains.txt``) of the
+build of R015.
 
 ====== ========== ================ ============ ======== ==============
 Chain  Top flops  Flops in each    Total flops  Lockup   Output
@@ -256,17 +257,14 @@ numbers the macros).
 10 Open items
 =============
 
-The table below lists the items that keep the top from sign-off.
+The table below lists the item that keeps the top from sign-off.
 
 ==================== =========================================================== ======================================
 Item                 Figure                                                      State
 ==================== =========================================================== ======================================
-``merge_top:drc``    4,945 markers of M4.W.3 inside ``u_engine2``, on the        commit 8428281 swaps those vias for
-                     partition's M4 to M5 supply via over an SRAM, whose M4      one row of cuts with 0.072 um of M4,
-                     patch is 0.096 um (R013). The partition's sampled DRC       and no sign-off run has judged it yet
-                     has not drawn those windows.
-``merge_top:ir``     the command's point load reads 5.74% VDD and 6.49% VSS      a limit of the tool, so the top is
-                     against 1.8% (R013). The stand-in reads 1.08% VDD and       judged on the stand-in
-                     1.11% VSS and passes.
-R013 groups          ir, levels, goals and record had not reported               open until the top's next full run
+``merge_top:ir``     the command puts each partition's 187.7 mA at the           a limit of the tool, so the top is
+                     partition's centre column, one point on each M6 pin, and    judged on the stand-in
+                     reads 5.74% VDD and 6.48% VSS against 1.8% (R015). The
+                     stand-in, with the current along the pins, reads 1.08%
+                     on both rails and passes.
 ==================== =========================================================== ======================================
