@@ -40,5 +40,6 @@ R013  merge_top        sign-off     met       0          met      0         0   
 R014  merge_engine     sign-off     +28.5     0          +8.8     0         0     15,104      r014_partition_supply_vias.rst
 R015  merge_top        sign-off     0.0       0          +1.8     0         0     11,948      r015_top_signoff.rst
 R016  both             function     --        --         --       --        --    --          r016_mutants.rst
+R017  both             sign-off     0.0       0          +1.8     0         0     --          r017_release.rst
 R018  both             gate BIST    --        --         --       --        --    --          r018_bist_gate.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================

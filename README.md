@@ -13,44 +13,56 @@ macros per partition, 48 in all), chosen after the first synthesis
 
 ## Status
 
-The design is **not signed off**. The partition `merge_engine` passes the
-sign-off command in full (SIGNOFF PASS, run R012). The top `merge_top` is
-open on the items listed in signoff/pending; its second full run is R013.
-The sign-off command is the project's sign-off, and only SIGNOFF PASS
-counts; where the command can't judge an item, a project script stands in
-and the item stays open.
-Layout figures come from the build of commit 0ee9e91 (both levels
-rebuilt with `make route gds handoff`), sign-off figures from the runs
-named.
+The design is **not signed off**, and release 1.0 is not yet declared.
+Its candidate is commit 118bbcc. One `make signoff` from a clean checkout
+of that commit (run R017, runs/r017_release.rst) gave:
+
+    SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL merge_top (not signed off): 28 passed; failed: routing; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top's routing failure is a rule check that the kernel killed when the
+machine ran out of memory, with two release runs started beside the clean
+run. On the same layout in R015 that check passed, and the top was open only
+on the sign-off command's own IR check (`merge_top:ir`, a 'tool:' row,
+see below). The clean run must be repeated alone before the release. The partition's release run (`signoff run --release`) passed;
+the top's did not finish. The sign-off command is the project's sign-off,
+and only SIGNOFF PASS counts.
+
+Every figure below comes from the build of commit 118bbcc, which repeats
+those of the runs named (R014, R015) exactly.
 
 ### Targets against measured results
 
+The specification's targets are given in doc/plan.rst.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 714 ps | setup +28.5 ps, hold +8.8 ps (FF), every mode and corner | R012 |
-| Core clock at SS, top | 714 ps | met in both modes at every corner (slack and electrical checks pass) | R013 |
-| Timing across the hierarchy | 714 ps, flat | paths between registers met (setup 0.0 ps through a lockup latch, hold +8.8 ps) | own check, 0ee9e91 |
-| Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained`, R012 |
-| Rate, one lane winning | 995 keys per 1,000 cycles | 996 | testbench `one_lane`, R011 |
-| Rate, top, six engines | 995 keys per 1,000 cycles | 996 | testbench `sustained` (top), R011 |
-| Partition utilization | 62% | 63.9% routed | own check |
-| Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check |
-| SLVT share | at most 28% of cells | 7.0% partition, 13.2% top | own check |
-| Skew in a partition | 60 ps | 26.1 ps SS, 16.7 ps FF | own check |
-| Skew across the hierarchy | 120 ps | 93.4 ps SS, 73.8 ps FF | own check |
-| Static IR drop, partition share | 0.6% per rail | 0.388% | R012 |
-| Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD, 1.11% VSS; the command reads 5.74% VDD, 6.49% VSS with each partition as a point load (open, tool) | R013, own stand-in |
-| IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check on R012 |
-| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, 1.11% VSS; clock cells 0.61% VDD, 0.61% VSS | own stand-in on R013 |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R012, R013 |
-| DRC, LVS | no class beyond a stock block's | partition passes; top LVS passes, DRC open (4,945 M4.W.3 markers inside one partition) | R012, R013 |
-| Partition cells | 47,000 estimate | 87,051 synthesized | R012 |
-| Top cells (own logic) | 32,000 estimate | 56,547 synthesized | synthesis, 0ee9e91 |
+| Core clock at SS, partition | 714 ps | setup +28.5 ps SS, hold +8.8 ps FF, both modes, SS, TT and FF | R014, R017 |
+| Core clock at SS, top | 714 ps | setup 0.0 ps (lockup latches borrow), hold +1.8 ps FF, both modes, SS, TT and FF | R015, R017 |
+| Timing across the hierarchy | 714 ps, flat | between registers: setup 0.0 ps SS (latch), hold +8.8 ps FF | own check, R017 |
+| Uncertainty | 25 ps setup, 8 ps hold | in both levels' SDC | R017 (sdc group) |
+| Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained`, R017 |
+| Rate, one lane winning | 995 keys per 1,000 cycles | 996 | testbench `one_lane`, R017 |
+| Rate, top, six engines | 995 keys per 1,000 cycles | 997, lowest engine | testbench, R017 |
+| Partition utilization | 62% | 63.9% routed | own check, R017 |
+| Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check, R017 |
+| SLVT share | at most 28% of cells | 7.0% partition, 13.2% top | own check, R017 |
+| Skew in a partition | 60 ps | 26.1 ps SS, 16.7 ps FF | own check, R017 |
+| Skew across the hierarchy | 120 ps | 93.8 ps SS, 73.8 ps FF | own check, R017 |
+| Static IR drop, partition share | 0.6% per rail | 0.323% VDD, 0.420% VSS | R014, R017 |
+| Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD, 1.08% VSS; the command reads 5.74% VDD, 6.48% VSS with each partition's current at its centre column (open, tool) | R015, R017 |
+| IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check, R017 |
+| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, 1.08% VSS; clock cells 0.61% VDD, 0.60% VSS | own stand-in, R017 |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R014, R015 (in R017 the top's rule check was killed) |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels | R017 |
+| Outline | partition at most 26,912 um2, top at most 222,900 um2 | 26,911 um2, 222,896 um2 | R017 (goals) |
+| Partition cells | 47,000 estimate | 87,051 synthesized | R017 |
+| Top cells (own logic) | 32,000 estimate | 56,541 synthesized | R017 |
 
 SRAM power in the power and IR figures comes from the macros' typical-only
 Liberty with the specification's estimates added on top of it, so those
 figures are estimates, and they count each partition's SRAMs about 54 mW
-higher than the estimates alone would.
+higher than the estimates alone would (doc/power.rst).
 
 The outlines are: partition die 355.968 x 75.600 um (core 353.808 x
 73.440 um), top die 464.832 x 479.520 um (core 460.512 x 475.200 um, spine
@@ -58,42 +70,62 @@ The outlines are: partition die 355.968 x 75.600 um (core 353.808 x
 
 ### Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the reference model and cases, the RTL of
 both levels, both testbenches with coverage and mutant checks passing, the
 layout flow from synthesis through routing, ECO, GDS and hand-off views at
 both levels, the early sign-off runs, the equivalence of each level's
 routed netlist with its RTL, the scan-shift and four-state reset
-simulations, the floorplan check, flat timing and skew across the
-hierarchy, the partition's clock-cell IR, the top's IR on the project's
-stand-in (clock cells and partition pins within 1.3%, every cell within
-1.8%), the one-lane rate, and the partition's full sign-off. RTL freeze is declared at commit fc8e158
-(doc/plan.rst, section 8), with one later change for a failing test
-(commit 7b18643).
+simulations, the self-test of every engine on the final netlists
+(`make bist-gate`, runs/r018_bist_gate.rst), the floorplan check, flat
+timing and skew across the hierarchy, clock-cell IR at both levels, the
+one-lane rate, the partition's full sign-off, and every check of the top
+but one. RTL freeze is declared at commit fc8e158 (doc/plan.rst, section
+8), with one later change for a failing test (commit 7b18643).
 
-Open, each with its figure in signoff/pending:
+Open, with its figure in signoff/pending where it is a check's item:
 
-- `merge_top:drc`: 4,945 markers of rule M4.W.3 inside one partition
-  (u_engine2) in the top's GDS, on the partition's M4 to M5 supply vias
-  over an SRAM, whose M4 patch is four times the minimum width. The
-  partition's own DRC passed on a sample of windows that did not include
-  them, so the partition likely carries the same fault (see R013).
-- `merge_top:ir`: the sign-off command's point load of each partition
-  (see below).
-- The top's full run R013 was still in its IR, levels and goals checks
-  when this README was written. Every group that had reported passed
-  except drc (runs/r013_top_signoff.rst).
+- The clean `make signoff` run has to be repeated with nothing beside it,
+  and the top's release run made (R017).
 
-The sign-off command's own IR check of the top gives each partition's
-whole current to one node at its centre, where no partition draws it (item `merge_top:ir`, reason starting 'tool:'). The project's own
-stand-in (flow/checks/ir_spread.tcl, `make ir-clock`) solves the same
-network with each partition's current spread over its M6 supply pins and
-judges the top on that.
+- `merge_top:ir`, reason 'tool:'. The command's IR check puts each
+  partition's whole current (187.7 mA) on the top's grid only at the
+  partition's centre column, one point on each of its 17 M6 pins, and reads
+  5.74% on VDD and 6.48% on VSS against 1.8% at that column. The
+  partition draws that current along its 354 um length. The project's
+  stand-in (flow/checks/ir_spread.tcl, `make ir-clock`) solves the same
+  network from the command's own inputs with each partition's current
+  spread along its M6 pins every 5 um, and passes (figures above). The
+  evidence is in runs/r015_top_signoff.rst.
 
 Known weaknesses: the one-lane rate is 996 against 995, a margin of one to
-two keys. The partition's mutant check passes at 90% with four survivors
-(a fetcher slot-select bit, two read-staging conditions and a decoder
-output-buffer reset), which no test yet kills.
+two keys. Mutants caught: 28 of 30 and 19 of 20 in control logic at the
+partition, 27 of 30 and 18 of 20 at the top (runs/r016_mutants.rst). Of
+the survivors, five are argued equivalent; three (a read-staging entry
+write at both levels and one crossbar arbitration bit) have no test that
+catches them. The SRAM views are typical-only, so SRAM timing, power and
+layout are estimates.
+
+## Release 1.0
+
+Release 1.0 will be the candidate commit 118bbcc once a clean run gives
+the verdicts above without the killed check. These views are handed over,
+built by `make handoff` into `build/handoff/LEVEL/` with a manifest of
+their SHA-256 sums (doc/integration.rst gives their corners and what each
+leaves out).
+
+| View | Files a level |
+|---|---|
+| GDS | `LEVEL.gds` (the top's with the six partitions merged) |
+| LEF | `LEVEL.lef` |
+| Liberty | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` |
+| Netlist | `LEVEL.v` |
+| SPEF | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` |
+| SDC | `LEVEL.func.sdc`, `LEVEL.shift.sdc` |
+
+The open rows and the known weaknesses are those of the section above.
+The supply is documented in doc/power.rst, integration in
+doc/integration.rst, and the runs in runs/.
 
 ## Building
 
