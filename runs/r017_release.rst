@@ -50,8 +50,16 @@ router marker, open or short), and its other five items passed here (0 of
 78,942 signal nets open, 0 shorts, no net outside the die or above its
 layer). It still counts as a failure, and the clean run has to be repeated
 with nothing beside it. A run of the routing group alone
-(``signoff run --only routing``) on this build was started at 03:43 and had
-not reported when this record was written.
+(``signoff run --only routing -j 8``) on this build, alone on the machine,
+then passed in 21 minutes:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PARTIAL merge_top (not signed off): 1 passed; not run: ...
+
+A partial run signs nothing off, so this shows only that the killed check
+passes on this build.
 
 The ir group stands open on its row in signoff/pending:
 

@@ -22,9 +22,10 @@ of that commit (run R017, runs/r017_release.rst) gave:
 
 The top's routing failure is a rule check that the kernel killed when the
 machine ran out of memory, with two release runs started beside the clean
-run. On the same layout in R015 that check passed, and the top was open only
-on the sign-off command's own IR check (`merge_top:ir`, a 'tool:' row,
-see below). The clean run must be repeated alone before the release. The partition's release run (`signoff run --release`) passed;
+run. That check passed on the same layout in R015, and again in a run of the
+routing group alone on R017's build; in R015 the top was open only on the
+sign-off command's own IR check (`merge_top:ir`, a 'tool:' row, see
+below). The clean run must be repeated alone before the release. The partition's release run (`signoff run --release`) passed;
 the top's did not finish. The sign-off command is the project's sign-off,
 and only SIGNOFF PASS counts.
 
