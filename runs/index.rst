@@ -42,4 +42,5 @@ R015  merge_top        sign-off     0.0       0          +1.8     0         0   
 R016  both             function     --        --         --       --        --    --          r016_mutants.rst
 R017  both             sign-off     0.0       0          +1.8     0         0     --          r017_release.rst
 R018  both             gate BIST    --        --         --       --        --    --          r018_bist_gate.rst
+R019  both             sign-off     0.0       0          +1.8     0         0     --          r019_release.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================

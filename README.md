@@ -13,24 +13,22 @@ macros per partition, 48 in all), chosen after the first synthesis
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not yet declared.
-Its candidate is commit 118bbcc. One `make signoff` from a clean checkout
-of that commit (run R017, runs/r017_release.rst) gave:
+Release 1.0 is commit 771d9b8. One `make signoff` from a clean checkout
+of that commit (run R019, runs/r019_release.rst) gave:
 
     SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL merge_top (not signed off): 28 passed; failed: routing; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN merge_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    signoff-checks: PASS
 
-The top's routing failure is a rule check that the kernel killed when the
-machine ran out of memory, with two release runs started beside the clean
-run. That check passed on the same layout in R015, and again in a run of the
-routing group alone on R017's build; in R015 the top was open only on the
-sign-off command's own IR check (`merge_top:ir`, a 'tool:' row, see
-below). The clean run must be repeated alone before the release. The partition's release run (`signoff run --release`) passed;
-the top's did not finish. The sign-off command is the project's sign-off,
+The partition is signed off. The top is **not signed off**: every check
+passes except the sign-off command's own IR check, which stands open on
+one row whose reason starts with 'tool:' (`merge_top:ir`, see below), and
+the project's stand-in for that check passes. The design as a whole is
+therefore not signed off. The sign-off command is the project's sign-off,
 and only SIGNOFF PASS counts.
 
-Every figure below comes from the build of commit 118bbcc, which repeats
-those of the runs named (R014, R015) exactly.
+Every figure below comes from the build of commit 771d9b8 in R019, which
+repeats those of the runs named (R014, R015) exactly.
 
 ### Targets against measured results
 
@@ -38,27 +36,27 @@ The specification's targets are given in doc/plan.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 714 ps | setup +28.5 ps SS, hold +8.8 ps FF, both modes, SS, TT and FF | R014, R017 |
-| Core clock at SS, top | 714 ps | setup 0.0 ps (lockup latches borrow), hold +1.8 ps FF, both modes, SS, TT and FF | R015, R017 |
-| Timing across the hierarchy | 714 ps, flat | between registers: setup 0.0 ps SS (latch), hold +8.8 ps FF | own check, R017 |
-| Uncertainty | 25 ps setup, 8 ps hold | in both levels' SDC | R017 (sdc group) |
-| Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained`, R017 |
-| Rate, one lane winning | 995 keys per 1,000 cycles | 996 | testbench `one_lane`, R017 |
-| Rate, top, six engines | 995 keys per 1,000 cycles | 997, lowest engine | testbench, R017 |
-| Partition utilization | 62% | 63.9% routed | own check, R017 |
-| Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check, R017 |
-| SLVT share | at most 28% of cells | 7.0% partition, 13.2% top | own check, R017 |
-| Skew in a partition | 60 ps | 26.1 ps SS, 16.7 ps FF | own check, R017 |
-| Skew across the hierarchy | 120 ps | 93.8 ps SS, 73.8 ps FF | own check, R017 |
-| Static IR drop, partition share | 0.6% per rail | 0.323% VDD, 0.420% VSS | R014, R017 |
-| Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD, 1.08% VSS; the command reads 5.74% VDD, 6.48% VSS with each partition's current at its centre column (open, tool) | R015, R017 |
-| IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check, R017 |
-| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, 1.08% VSS; clock cells 0.61% VDD, 0.60% VSS | own stand-in, R017 |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R014, R015 (in R017 the top's rule check was killed) |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels | R017 |
-| Outline | partition at most 26,912 um2, top at most 222,900 um2 | 26,911 um2, 222,896 um2 | R017 (goals) |
-| Partition cells | 47,000 estimate | 87,051 synthesized | R017 |
-| Top cells (own logic) | 32,000 estimate | 56,541 synthesized | R017 |
+| Core clock at SS, partition | 714 ps | setup +28.5 ps SS, hold +8.8 ps FF, both modes, SS, TT and FF | R014, R019 |
+| Core clock at SS, top | 714 ps | setup 0.0 ps (lockup latches borrow), hold +1.8 ps FF, both modes, SS, TT and FF | R015, R019 |
+| Timing across the hierarchy | 714 ps, flat | between registers: setup 0.0 ps SS (latch), hold +8.8 ps FF | own check, R019 |
+| Uncertainty | 25 ps setup, 8 ps hold | in both levels' SDC | R019 (sdc group) |
+| Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained`, R019 |
+| Rate, one lane winning | 995 keys per 1,000 cycles | 996 | testbench `one_lane`, R019 |
+| Rate, top, six engines | 995 keys per 1,000 cycles | 997, lowest engine | testbench, R019 |
+| Partition utilization | 62% | 63.9% routed | own check, R019 |
+| Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check, R019 |
+| SLVT share | at most 28% of cells | 7.0% partition, 13.2% top | own check, R019 |
+| Skew in a partition | 60 ps | 26.1 ps SS, 16.7 ps FF | own check, R019 |
+| Skew across the hierarchy | 120 ps | 93.8 ps SS, 73.8 ps FF | own check, R019 |
+| Static IR drop, partition share | 0.6% per rail | 0.323% VDD, 0.420% VSS | R014, R019 |
+| Static IR drop, top share | 1.8% per rail | own stand-in 1.08% VDD, 1.08% VSS; the command reads 5.74% VDD, 6.48% VSS with each partition's current at its centre column (open, tool) | R015, R019 |
+| IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check, R019 |
+| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.08% VDD, 1.08% VSS; clock cells 0.61% VDD, 0.60% VSS | own stand-in, R019 |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R014, R015, R019 |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels | R019 |
+| Outline | partition at most 26,912 um2, top at most 222,900 um2 | 26,911 um2, 222,896 um2 | R019 (goals) |
+| Partition cells | 47,000 estimate | 87,051 synthesized | R019 |
+| Top cells (own logic) | 32,000 estimate | 56,541 synthesized | R019 |
 
 SRAM power in the power and IR figures comes from the macros' typical-only
 Liberty with the specification's estimates added on top of it, so those
@@ -84,10 +82,7 @@ one-lane rate, the partition's full sign-off, and every check of the top
 but one. RTL freeze is declared at commit fc8e158 (doc/plan.rst, section
 8), with one later change for a failing test (commit 7b18643).
 
-Open, with its figure in signoff/pending where it is a check's item:
-
-- The clean `make signoff` run has to be repeated with nothing beside it,
-  and the top's release run made (R017).
+Open, with its figure in signoff/pending:
 
 - `merge_top:ir`, reason 'tool:'. The command's IR check puts each
   partition's whole current (187.7 mA) on the top's grid only at the
@@ -97,7 +92,8 @@ Open, with its figure in signoff/pending where it is a check's item:
   stand-in (flow/checks/ir_spread.tcl, `make ir-clock`) solves the same
   network from the command's own inputs with each partition's current
   spread along its M6 pins every 5 um, and passes (figures above). The
-  evidence is in runs/r015_top_signoff.rst.
+  evidence is in runs/r015_top_signoff.rst. The clean run R019 ran the
+  check again and read the same figures at the same nodes.
 
 Known weaknesses: the one-lane rate is 996 against 995, a margin of one to
 two keys. Mutants caught: 28 of 30 and 19 of 20 in control logic at the
@@ -105,15 +101,29 @@ partition, 27 of 30 and 18 of 20 at the top (runs/r016_mutants.rst). Of
 the survivors, five are argued equivalent; three (a read-staging entry
 write at both levels and one crossbar arbitration bit) have no test that
 catches them. The SRAM views are typical-only, so SRAM timing, power and
-layout are estimates.
+layout are estimates. The flat timing sessions, which judge only paths
+between registers, print hold at the ports of -7.4 ps (func, FF) and
+-29.0 ps (shift, FF), because their clock reference follows the mean
+arrival of all registers rather than the top's own (runs/r009_partition_views.rst); the
+sign-off command judges the port budgets at the top, and they pass.
 
 ## Release 1.0
 
-Release 1.0 will be the candidate commit 118bbcc once a clean run gives
-the verdicts above without the killed check. These views are handed over,
-built by `make handoff` into `build/handoff/LEVEL/` with a manifest of
-their SHA-256 sums (doc/integration.rst gives their corners and what each
-leaves out).
+Release 1.0 is commit 771d9b8, supported by the clean run R019 above.
+Later commits change only the README, runs/ and the documents' references
+to that run. After the clean run, `signoff run --release` ran at both
+levels on its build (runs/r019_release.rst, section 4):
+
+    SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL merge_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run fails on `merge_top:ir` alone, because the release
+bars allow no open row. Release 1.0 therefore hands over a partition that
+is signed off and a top that is not, open on that one row.
+
+These views are handed over, built by `make handoff` into
+`build/handoff/LEVEL/` with a manifest of their SHA-256 sums
+(doc/integration.rst gives their corners and what each leaves out).
 
 | View | Files a level |
 |---|---|
