@@ -15,8 +15,8 @@ R019: Clean Sign-off Run and Release Runs
 ``build/`` a link to an empty folder and ``THREADS`` at its default of 8.
 The release runs of section 4 were started only after each level's own
 sign-off run had passed its memory-heavy groups, and the clean run's
-processes were given the lowest priority for the kernel's out-of-memory
-handler, so that no check of the clean run could be killed as in R017. It
+processes were marked as the last that the kernel's out-of-memory handler
+may kill, so that no check of the clean run could be killed as in R017. It
 started at 04:33. Synthesis, layout, GDS and hand-off
 views of both levels, the floorplan check, equivalence, and the
 scan-shift and four-state reset simulations took 8 minutes. The sign-off
