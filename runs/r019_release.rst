@@ -172,3 +172,17 @@ Die area                        26,911 um2            222,896 um2
 Router violations, DRC markers  0, 0                  0, 0
 Timed endpoints                 90,044                75,421
 =============================== ===================== =====================
+
+The sign-off command's slack items give, by mode and corner (ps):
+
+============ ========== ========== ========== ==========
+Level, mode  Setup SS   Hold SS    Setup FF   Hold FF
+============ ========== ========== ========== ==========
+engine func  +28.5      +22.5      +143.4     +8.8
+engine shift +5,714.5   +22.5      +5,829.4   +8.8
+top func     0.0        +29.5      0.0        +15.8
+top shift    +4,363.9   +17.2      +4,638.6   +1.8
+============ ========== ========== ========== ==========
+
+The top's setup slack of 0.0 ps is at a scan lockup latch, which borrows
+time from its open phase.
