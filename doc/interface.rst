@@ -208,11 +208,33 @@ arrive in any order and interleaved in any way. The engine places each beat
 by its tag and beat bit. A beat whose tag names no outstanding request is a
 protocol error and its effect is undefined.
 
-The engine keeps at most 32 beats (16 requests) in flight, counted from the
-request until the beat leaves the staging buffer for the lane buffer. It
-stages up to 32 beats, so ``rd_rsp_ready`` is high in every cycle outside
-reset, and a channel is never held by the engine. It issues at most one
-request every two cycles, which matches the two beats of each answer.
+The engine counts beats in flight from the cycle in which it issues a
+request until each beat leaves the staging buffer for the lane buffer, and
+issues a request only while at most 30 beats are counted, so at most 32
+beats are in flight. It stages up to 32 beats, so ``rd_rsp_ready`` is high
+in every cycle outside reset, and a channel is never held by the engine. It
+issues at most one request every two cycles, which matches the two beats of
+each answer.
+
+A request is open at the port from the cycle in which it is taken until its
+second beat is taken. Each open request holds at least one counted beat.
+When the last of a set of open requests was issued, the others held at most
+30 counted beats, so at most 31 requests are open at the port. The table
+below gives the bounds that the port keeps under every answer order that
+this section allows. They are the contract of the port.
+
+=============================================== =======
+Bound at the read port                           Value
+=============================================== =======
+Beats requested and not yet taken                32
+Requests open                                    31
+=============================================== =======
+
+The bound is kept in beats, not in requests, because beats are what the
+engine stages and what a channel controller buffers. Holding a request open
+until both its beats are taken would stop issue whenever a controller
+answers the two beats of a request apart, which lowers the merge rate, and
+it would need a change to the released engine.
 
 After a run's last block, the lane waits until every request of that run has
 been answered before it starts the lane's next run. Responses to the
@@ -353,6 +375,22 @@ interleave the beats of different requests. It returns the tag that it was
 given. Write units must be acknowledged once each, with the engine number
 that came with them, in any order.
 
+The read requests that are open at a channel port are open at their
+engines' ports too, so the six engines' bounds of section 3.3 add up. The
+engines place no bound on write units that are not yet acknowledged. A
+controller limits them with ``chN_wr_req_ready``, and the engines take every
+acknowledgement in the cycle in which it arrives at their ports. The table
+below gives the bounds at each channel port. They hold for both channels
+together as well.
+
+=============================================== =======
+Bound at a channel port                          Value
+=============================================== =======
+Read requests open                               186
+Read beats requested and not yet taken           192
+Write units not yet acknowledged                 none
+=============================================== =======
+
 The channel controllers are reset with ``rst_n``. When ``rst_n`` is
 released, no read response or write acknowledgement may be outstanding.
 
@@ -361,7 +399,9 @@ released, no read response or write acknowledgement may be outstanding.
 
 Each channel takes requests from the six engines in round-robin order, one
 request per turn. The two beats of a write unit go to the channel back to
-back, with no beat of another engine between them.
+back, with no beat of another engine between them. When an engine gives the
+two beats of a unit in consecutive cycles at its port, the channel port
+offers the second beat in the cycle after it takes the first.
 
 Both channels can answer one engine in the same cycle. The engine's port
 takes one beat a cycle, and the crossbar takes them in turn, alternating
