@@ -104,38 +104,101 @@ foreach line [split $annotation "\n"] {
 # --------------------------------------------------------------
 #  Slack
 # --------------------------------------------------------------
+# Paths between registers only. The ports are judged by the sign-off
+# command's port budgets, which count from the mean clock arrival of the
+# top's own registers; flat, that mean takes in every partition register.
 set figures [open $out/${mode}_$corner.figures w]
 puts $figures "mode $mode"
 puts $figures "corner $corner"
 puts $figures "partitions [llength $partitions]"
-puts $figures [format "setup_wns %.2f" [worst_slack -max]]
-puts $figures [format "setup_tns %.2f" [total_negative_slack -max]]
-puts $figures [format "hold_wns %.2f" [worst_slack -min]]
-puts $figures [format "hold_tns %.2f" [total_negative_slack -min]]
 puts $figures "endpoints [llength [all_registers -data_pins]]"
 
-# Register-to-register slack apart from the ports, whose budgets count from
-# the mean clock arrival over every register that the session sees
+# Flops and SRAM pins apart from the scan lockup latches, which borrow
+set macros [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"]
+set macro_pins [get_pins -quiet -of_objects $macros -filter "direction == input"]
+set flop_ends [concat [all_registers -edge_triggered -data_pins] $macro_pins]
+set latch_ends [all_registers -level_sensitive -data_pins]
+if {![llength $latch_ends]} {
+    puts "flat: no lockup latch found"
+    exit 1
+}
 foreach {side name} {max setup min hold} {
     set slacks {}
-    foreach path [find_timing_paths -path_delay $side -from [all_registers] -to [all_registers] -group_path_count 1] {
+    foreach path [find_timing_paths -path_delay $side -from [all_registers] -to $flop_ends -group_path_count 1] {
         lappend slacks [get_property $path slack]
     }
     if {![llength $slacks]} {
-        puts "flat: no register-to-register $name path found"
+        puts "flat: no $name path between registers found"
         exit 1
     }
-    puts $figures [format "${name}_wns_registers %.2f" [tcl::mathfunc::min {*}$slacks]]
+    puts $figures [format "${name}_wns_flops %.2f" [tcl::mathfunc::min {*}$slacks]]
+}
+set slacks {}
+foreach path [find_timing_paths -path_delay min -from [all_registers] -to $latch_ends -group_path_count 1] {
+    lappend slacks [get_property $path slack]
+}
+if {![llength $slacks]} {
+    puts "flat: no hold path to a lockup latch found"
+    exit 1
+}
+puts $figures [format "hold_wns_latches %.2f" [tcl::mathfunc::min {*}$slacks]]
+
+# Every lockup latch: its setup slack, the time that it borrows, and the
+# margin left to its closing edge
+set worst_borrow -1
+set worst_margin 1e9
+foreach pin $latch_ends {
+    set path [find_timing_paths -path_delay max -from [all_registers] -to $pin]
+    if {![llength $path]} {
+        continue
+    }
+    with_output_to_variable report {report_checks -path_delay max -from [all_registers] -to $pin -digits 2}
+    set borrow 0.0
+    set limit ""
+    regexp {([-0-9.]+)\s+[-0-9.]+\s+time borrowed from endpoint} $report -> borrow
+    regexp {max time borrow\s+([-0-9.]+)} $report -> limit
+    if {$limit eq "" && $borrow > 0} {
+        puts "flat: no borrow limit read for [get_full_name $pin]"
+        exit 1
+    }
+    set name [get_full_name $pin]
+    set slack [get_property [lindex $path 0] slack]
+    puts $figures [format "latch %s %.2f %.2f %s" $name $slack $borrow [expr {$limit eq "" ? "-" : $limit}]]
+    if {$borrow > $worst_borrow} {
+        set worst_borrow $borrow
+        set worst_latch $name
+    }
+    if {$limit ne "" && $limit - $borrow < $worst_margin} {
+        set worst_margin [expr {$limit - $borrow}]
+    }
+}
+if {$worst_borrow < 0} {
+    puts "flat: no setup path to a lockup latch found"
+    exit 1
+}
+puts $figures [format "latch_borrow_max %.2f %s" $worst_borrow $worst_latch]
+puts $figures [format "latch_borrow_margin %.2f" [expr {$worst_margin == 1e9 ? 0.0 : $worst_margin}]]
+
+# What the latches pass on in this mode
+set slacks {}
+foreach path [find_timing_paths -path_delay max -from [all_registers -level_sensitive] -group_path_count 1] {
+    lappend slacks [get_property $path slack]
+}
+if {[llength $slacks]} {
+    puts $figures [format "latch_out_setup_wns %.2f" [tcl::mathfunc::min {*}$slacks]]
+} else {
+    puts $figures "latch_out_setup_wns untimed"
 }
 puts $figures "unannotated $unannotated"
 puts $figures "unannotated_unloaded $unloaded"
 close $figures
 
 puts $annotation
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -fields {slew cap fanout}
-report_checks -path_delay min -fields {slew cap fanout}
+report_checks -path_delay max -from [all_registers] -to $flop_ends -group_path_count 5 -format end
+report_checks -path_delay min -from [all_registers] -group_path_count 5 -format end
+report_checks -path_delay max -from [all_registers] -to $flop_ends -fields {slew cap fanout}
+report_checks -path_delay max -from [all_registers] -to $worst_latch -fields {slew cap fanout}
+report_checks -path_delay min -from [all_registers] -fields {slew cap fanout}
 
 # Worst skew between registers that share a path, for the log
 report_clock_skew -setup -digits 1
