@@ -201,19 +201,45 @@ $(BUILD_ROOT)/%/views.sdc: constraints/%.func.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
+# Libraries of one corner, from the shell variable corner
+corner_select = case $$corner in \
+    slow)    libs="$(SLOW_LIBS)";    macro_libs="$(MACRO_SLOW_$(1))";    signoff_corner=SS;; \
+    fast)    libs="$(FAST_LIBS)";    macro_libs="$(MACRO_FAST_$(1))";    signoff_corner=FF;; \
+    typical) libs="$(TYPICAL_LIBS)"; macro_libs="$(MACRO_TYPICAL_$(1))"; signoff_corner=TT;; \
+  esac
+
 corner_views = \
 	for corner in slow fast typical; do \
-	  case $$corner in \
-	    slow)    libs="$(SLOW_LIBS)";    macro_libs="$(MACRO_SLOW_$(1))";; \
-	    fast)    libs="$(FAST_LIBS)";    macro_libs="$(MACRO_FAST_$(1))";; \
-	    typical) libs="$(TYPICAL_LIBS)"; macro_libs="$(MACRO_TYPICAL_$(1))";; \
-	  esac; \
+	  $(call corner_select,$(1)); \
 	  LEVEL=$(1) STAGE=$(2) CORNER=$$corner OUT_DIR=$(3) \
 	  BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  LEVEL_CONFIG=flow/$(1).cfg FUNC_SDC=$(BUILD_ROOT)/$(1)/views.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  SLOW_LIBS="$$libs" MACRO_SLOW_LIBS="$$macro_libs" \
 	  $(PNR_RUN) flow/views.tcl > $(3)/views_$$corner.log 2>&1 || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
 	done
+
+# Port slack of the final layout at every mode and corner, one session each,
+# side by side, on the sign-off run's parasitics. $(1) level, $(2) SDC of the
+# shell variables mode and corner, $(3) output folder, $(4) the name of what
+# the session writes (project or handoff).
+port_sessions = \
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in slow fast typical; do \
+	    $(call corner_select,$(1)); \
+	    out=$(3)/$${mode}_$$corner.$(4); \
+	    LEVEL=$(1) MODE=$$mode CORNER=$$corner SDC=$(2) SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$signoff_corner.spef \
+	    SLACK_OUT=$$out BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PORT_THREADS) \
+	    LEVEL_CONFIG=flow/$(1).cfg MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	    SLOW_LIBS="$$libs" MACRO_SLOW_LIBS="$$macro_libs" \
+	    $(PNR) -exit -no_splash -no_init -threads $(PORT_THREADS) flow/handoff_sdc.tcl > $$out.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(3)/*.$(4).log; exit 1; fi
+
+PORT_THREADS ?= 2
 
 # The top is built on the partition's routed views once the partition is
 # routed, and on its placed views before that.
@@ -231,18 +257,32 @@ $(ABSTRACT)/merge_engine_slow.lib $(ABSTRACT)/merge_engine_fast.lib $(ABSTRACT)/
 # --------------------------------------------------------------
 #  Hand-off
 # --------------------------------------------------------------
-# The constraints go out as signed off, one file a mode. The SDC that the
-# view session writes is only its own record of the slow corner.
+# The hand-off SDCs are the project's constraints with the references that
+# the sign-off run's procedures chose written out as plain SDC, one file a
+# mode, or a mode and corner where the reference differs between corners,
+# so the hand-off is written after the sign-off runs. The SDC that the view
+# session writes is only its own record of the slow corner.
+HANDOFF_FILES := flow/handoff_sdc.py flow/manifest.py
+
+$(SIGNOFF_OUT)/%/report.json:
+	@echo "handoff: the hand-off SDCs take the references of the sign-off run of $*, which has not run"; exit 1
+
 $(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/views.sdc $(VIEW_FILES) \
-                           constraints/%.func.sdc constraints/%.shift.sdc
+                           $(HANDOFF_FILES) constraints/%.func.sdc constraints/%.shift.sdc $(SIGNOFF_OUT)/%/report.json
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(call corner_views,$*,6_final,$(@D))
 	rm -f $(@D)/$*.sdc
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(@D)/
+	for mode in func shift; do \
+	  python3 flow/handoff_sdc.py resolve --level $* --mode $$mode --sdc constraints/$*.$$mode.sdc \
+	    --signoff $(SIGNOFF_OUT)/$* --out $(@D) || exit 1; \
+	done
 	cp $(BUILD_ROOT)/$*/6_final.gds $(@D)/$*.gds
 	cp $(BUILD_ROOT)/$*/6_final.v $(@D)/$*.v
-	cd $(@D) && sha256sum $*.gds $*.lef $*.v $*.func.sdc $*.shift.sdc $*_*.lib $*_*.spef > manifest.txt
+	cp $(BUILD_ROOT)/$*/6_final.odb $(@D)/$*.odb
+	cp $(BUILD_ROOT)/$*/6_final.def $(@D)/$*.def
+	python3 flow/manifest.py --level $* --dir $(@D) > $(@D)/manifest.tmp
+	mv $(@D)/manifest.tmp $@
 
 # --------------------------------------------------------------
 #  Integration and sign-off
@@ -267,24 +307,30 @@ ci-function:
 	$(SIGNOFF) run signoff/merge_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_merge_engine
 	$(SIGNOFF) run signoff/merge_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_merge_top
 
-# Every level from a clean checkout to GDS, then the whole sign-off run and
-# the project's own checks after them. The two levels' runs read nothing of
-# each other's, so they run side by side.
-SIGNOFF_JOBS_merge_engine ?= 5
+# Every level from a clean checkout to GDS, then the sign-off runs and the
+# project's own checks. The top's levels group reads the partition's
+# verdict on the same GDS, so the top's run starts only once the partition's
+# run has ended. The checks that read only the layouts run beside the
+# partition's run, and the IR check that reads both runs comes last.
+SIGNOFF_JOBS_merge_engine ?= 10
 SIGNOFF_JOBS_merge_top    ?= 8
 
-signoff: route gds handoff check equiv scan-sim xprop
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --out $(SIGNOFF_OUT)/$(1) \
+  > $(SIGNOFF_OUT)/$(1).log 2>&1; status_$(1)=$$?; echo "== $(1)"; tail -n 40 $(SIGNOFF_OUT)/$(1).log
+
+signoff: route gds check equiv scan-sim xprop
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(SIGNOFF) run signoff/merge_engine.toml -j $(SIGNOFF_JOBS_merge_engine) --out $(SIGNOFF_OUT)/merge_engine \
-	  > $(SIGNOFF_OUT)/merge_engine.log 2>&1 & engine=$$!; \
-	$(SIGNOFF) run signoff/merge_top.toml -j $(SIGNOFF_JOBS_merge_top) --out $(SIGNOFF_OUT)/merge_top \
-	  > $(SIGNOFF_OUT)/merge_top.log 2>&1 & top=$$!; \
-	wait $$engine || status=1; \
-	wait $$top || status=1; \
-	for level in $(LEVELS); do echo "== $$level"; tail -n 40 $(SIGNOFF_OUT)/$$level.log; done; \
-	$(MAKE) signoff-checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory layout-checks > $(SIGNOFF_OUT)/layout_checks.log 2>&1 & checks=$$!; \
+	$(call signoff_run,merge_engine); \
+	$(call signoff_run,merge_top); \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/layout_checks.log; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory run-checks || status=1; \
+	python3 flow/slack_split.py --run $(SIGNOFF_OUT)/merge_top || status=1; \
+	[ $$status_merge_engine -eq 0 ] && [ $$status_merge_top -eq 0 ] && exit $$status; \
+	exit 1
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS)) $(HANDOFF)

@@ -8,9 +8,12 @@ CHECK_THREADS ?= 4
 FLAT_STA       = $(PNR) -exit -no_splash -no_init -threads $(CHECK_THREADS)
 FLAT_RUNS     := func_slow func_fast shift_slow shift_fast
 
-CHECKS := vt-share final-floorplan flat-timing clock-skew ir-clock clock-slew
+# Checks that read only the layouts, and those that read the sign-off runs
+LAYOUT_CHECKS := vt-share final-floorplan flat-timing clock-skew clock-slew
+RUN_CHECKS    := ir-clock handoff-sdc
+CHECKS        := $(LAYOUT_CHECKS) $(RUN_CHECKS)
 
-.PHONY: signoff-checks signoff-checks-fault ir-spread-fault $(CHECKS) $(addsuffix -fault,$(filter-out clock-slew,$(CHECKS)))
+.PHONY: signoff-checks layout-checks run-checks signoff-checks-fault ir-spread-fault $(CHECKS) $(addsuffix -fault,$(filter-out clock-slew,$(CHECKS)))
 
 # Every check runs, and the target fails after the last one if any failed
 signoff-checks:
@@ -20,6 +23,15 @@ signoff-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-checks: PASS"
+
+# The same, for the checks of each kind alone
+layout-checks run-checks:
+	@failed=""; \
+	for check in $(if $(filter layout-checks,$@),$(LAYOUT_CHECKS),$(RUN_CHECKS)); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
+	echo "$@: PASS"
 
 signoff-checks-fault: $(addsuffix -fault,$(filter-out clock-slew,$(CHECKS)))
 
@@ -167,6 +179,43 @@ ir-spread-fault:
 	  flow/checks/ir_spread.tcl > $(CHECK_DIR)/fault/ir_spread/VDD.log 2>&1
 	grep -q "gives no ::so::sources" $(CHECK_DIR)/fault/ir_spread/VDD.log
 	@echo "ir-spread: a script without its sources stops the session"
+
+# --------------------------------------------------------------
+#  Hand-off constraints
+# --------------------------------------------------------------
+# The port slack with the hand-off SDCs must equal that with the project's
+# SDCs, session by session, on the final layout of each level with the
+# sign-off run's parasitics.
+HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff_sdc
+handoff_sdc_file   = $$( f=$(1)/$(2).$$mode.sdc; [ -f $$f ] || f=$(1)/$(2).$$mode.$$corner.sdc; echo $$f )
+PORT_RUNS         := func_slow func_fast func_typical shift_slow shift_fast shift_typical
+
+# $(1) levels, $(2) folder of the hand-off SDCs' sessions
+handoff_compare = python3 flow/handoff_sdc.py compare \
+  --project $(foreach level,$(1),$(foreach run,$(PORT_RUNS),$(HANDOFF_CHECK_DIR)/$(level)/$(run).project)) \
+  --handoff $(foreach level,$(1),$(foreach run,$(PORT_RUNS),$(2)/$(level)/$(run).handoff))
+
+handoff-sdc: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
+	rm -rf $(HANDOFF_CHECK_DIR)
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF_CHECK_DIR)/$(level) && \
+	  $(call port_sessions,$(level),constraints/$(level).$$mode.sdc,$(HANDOFF_CHECK_DIR)/$(level),project) && \
+	  $(call port_sessions,$(level),$(call handoff_sdc_file,$(HANDOFF)/$(level),$(level)),$(HANDOFF_CHECK_DIR)/$(level),handoff) && ) true
+	$(call handoff_compare,$(LEVELS),$(HANDOFF_CHECK_DIR))
+
+# The partition's hand-off SDCs with their reference pins taken out, which
+# moves every port path by the clock's insertion delay
+HANDOFF_FAULT_DIR := $(CHECK_DIR)/fault/handoff_sdc
+
+handoff-sdc-fault: handoff-sdc
+	rm -rf $(HANDOFF_FAULT_DIR)
+	mkdir -p $(HANDOFF_FAULT_DIR)/sdc $(HANDOFF_FAULT_DIR)/merge_engine
+	for sdc in $(HANDOFF)/merge_engine/*.sdc; do \
+	  python3 flow/handoff_sdc.py damage --sdc $$sdc --out $(HANDOFF_FAULT_DIR)/sdc/$$(basename $$sdc) || exit 1; \
+	done
+	$(call port_sessions,merge_engine,$(call handoff_sdc_file,$(HANDOFF_FAULT_DIR)/sdc,merge_engine),$(HANDOFF_FAULT_DIR)/merge_engine,handoff)
+	! $(call handoff_compare,merge_engine,$(HANDOFF_FAULT_DIR)) > $(HANDOFF_FAULT_DIR).log
+	grep -q "miss: merge_engine func slow: .* with the hand-off SDC" $(HANDOFF_FAULT_DIR).log
+	@tail -n 1 $(HANDOFF_FAULT_DIR).log
 
 # --------------------------------------------------------------
 #  Clock slew
