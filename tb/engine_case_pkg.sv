@@ -12,6 +12,7 @@ package engine_case_pkg;
   localparam int JOB_DEPTH       = (32 / FAN_IN > 4) ? 4 : 32 / FAN_IN;
   localparam int OVER_READ_UNITS = 16;
   localparam int MAX_BEATS       = 32;
+  localparam int MAX_REQUESTS    = 31;
   localparam int PIN_BEATS       = 2;
   localparam int BLOCK_KEYS      = 128;
   localparam int ERROR_LIMIT     = 20;
@@ -62,6 +63,12 @@ package engine_case_pkg;
   int ack_delay_max    = 8;
   int ack_hold_pct     = 0;
   int measure_job      = -1;
+
+  // ------------------------------------------------------------
+  // Read port peaks over the run
+  // ------------------------------------------------------------
+  int beat_peak        = 0;
+  int request_peak     = 0;
 
   // ------------------------------------------------------------
   // Errors

@@ -43,7 +43,10 @@ module engine_memory
   bit              open_request [256];
   bit [1:0]        open_beats   [256];
   longint unsigned open_addr    [256];
-  int              beat_count   = 0;
+  int              beat_count    = 0;
+  int              request_count = 0;
+  bit              beats_over    = 1'b0;
+  bit              requests_over = 1'b0;
 
   // ------------------------------------------------------------
   // Response schedule: {beat, tag} and the edge at which it is due
@@ -228,9 +231,10 @@ module engine_memory
       due_beat.delete();
       due_cycle.delete();
       slot_used.delete();
-      beat_count = 0;
-      showing    = 1'b0;
-      releasing  = 1'b0;
+      beat_count    = 0;
+      request_count = 0;
+      showing       = 1'b0;
+      releasing     = 1'b0;
       for (int lane = 0; lane < FAN_IN; lane++) begin
         lane_taken[lane] = 0;
         lane_run[lane]   = -1;
@@ -254,13 +258,13 @@ module engine_memory
         end else if (open_request[rd_req_tag]) begin
           fail("read", $sformatf("request tag %h reused while outstanding (unit %h)", rd_req_tag, rd_req_addr));
         end else begin
-          if (beat_count + 2 > MAX_BEATS) fail("read", $sformatf("more than %0d beats in flight", MAX_BEATS));
           check_address(lane, rd_req_addr);
           open_request[rd_req_tag] = 1'b1;
           open_beats[rd_req_tag]   = 2'b11;
           open_addr[rd_req_tag]    = rd_req_addr;
           lane_open[lane]++;
           beat_count += 2;
+          request_count++;
           schedule(rd_req_tag);
         end
       end
@@ -283,9 +287,24 @@ module engine_memory
         if (open_beats[tag] == 2'b00) begin
           open_request[tag] = 1'b0;
           lane_open[tag[7:4]]--;
+          request_count--;
         end
         showing = 1'b0;
       end
+
+      // Port bounds, counted after this edge's transfers: a beat from the
+      // edge that takes its request to the edge that takes the beat, a
+      // request until the edge that takes its second beat
+      if (beat_count > beat_peak)       beat_peak    = beat_count;
+      if (request_count > request_peak) request_peak = request_count;
+      // Each bound is reported once a run, and the peak line at the end
+      // gives how far it went.
+      if (beat_count > MAX_BEATS && !beats_over)
+        fail("read", $sformatf("read port bound exceeded: %0d beats requested and not taken, at most %0d", beat_count, MAX_BEATS));
+      if (request_count > MAX_REQUESTS && !requests_over)
+        fail("read", $sformatf("read port bound exceeded: %0d requests open, at most %0d", request_count, MAX_REQUESTS));
+      if (beat_count > MAX_BEATS)       beats_over    = 1'b1;
+      if (request_count > MAX_REQUESTS) requests_over = 1'b1;
 
       // next beat
       if (!showing) begin

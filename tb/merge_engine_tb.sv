@@ -481,6 +481,8 @@ module merge_engine_tb;
   // Sequence tasks
   // ============================================================
   function automatic void finish_run();
+    $display("read port peak %0d beats requested and not taken, %0d requests open (bounds %0d and %0d)",
+             beat_peak, request_peak, MAX_BEATS, MAX_REQUESTS);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
