@@ -529,6 +529,19 @@ module merge_engine_tb;
     while (bist_running) @(negedge clk);
   endtask
 
+  function automatic void formats_settings();
+    case_name        = "edge";
+    latency_min      = 20;
+    latency_max      = 140;
+    beat_shuffle     = 1'b1;
+    rd_req_stall_pct = 20;
+    wr_req_stall_pct = 20;
+    done_stall_pct   = 20;
+    feed_shuffle     = 1'b1;
+    feed_ahead       = 1'b0;
+    feed_gap_pct     = 10;
+  endfunction
+
   // ============================================================
   // Tests
   // ============================================================
@@ -631,15 +644,7 @@ module merge_engine_tb;
         ack_hold_pct  = 3;
       end
       "formats": begin
-        case_name        = "edge";
-        latency_min      = 20;
-        latency_max      = 140;
-        beat_shuffle     = 1'b1;
-        rd_req_stall_pct = 20;
-        wr_req_stall_pct = 20;
-        done_stall_pct   = 20;
-        feed_shuffle     = 1'b1;
-        feed_gap_pct     = 10;
+        formats_settings();
       end
       default: begin
         fail("bench", {"unknown test '", test_name, "'"});
@@ -760,6 +765,24 @@ module merge_engine_tb;
             fail("read", $sformatf("long run on lane %0d took %0d cycles with the request port stalled, more than %0d",
                                    (shift + FAN_IN - 1) % FAN_IN, cycle - window_start, WINDOW_CYCLES));
         end
+      end
+
+      "edge": begin
+        wait_results(jobs.size());
+        $display("%0d jobs done in %0d cycles after reset", jobs.size(), cycle - release_cycle);
+
+        // The formats pass: the same case from a reset, with stalls on every
+        // port and the random streams of seed 7. It runs here, not as a run
+        // of its own, to keep the run list within the twelve runs that the
+        // sign-off command takes.
+        formats_settings();
+        seed          = 7;
+        feed_random   = seed_state(3);
+        memory.seeded = 1'b0;
+        writer.seeded = 1'b0;
+        reset_engine(20, jobs.size());
+        wait_results(jobs.size());
+        $display("%0d jobs done in %0d cycles after reset", jobs.size(), cycle - release_cycle);
       end
 
       "bist_fault": begin

@@ -30,7 +30,6 @@ runs=(
   "+test=bist"
   "+test=bist_fault +sram_fault=fakeregfile_128x64"
   "+test=random +seed=11"
-  "+test=formats +seed=7"
   "+test=widths"
 )
 
