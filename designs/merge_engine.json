@@ -58,7 +58,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=fakeregfile_128x64",
       "+test=random +seed=11",
-      "+test=widths"
+      "+test=widths",
+      "+test=read_order +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,11 +64,18 @@ package engine_case_pkg;
   int ack_hold_pct     = 0;
   int measure_job      = -1;
 
+  // Read answer orders: share of answer cycles left idle, and second
+  // beats held back
+  int rsp_hold_pct     = 0;
+  bit split_hold       = 1'b0;
+
   // ------------------------------------------------------------
-  // Read port peaks over the run
+  // Read port peaks, over the run and over the current pass
   // ------------------------------------------------------------
-  int beat_peak        = 0;
-  int request_peak     = 0;
+  int beat_peak         = 0;
+  int request_peak      = 0;
+  int pass_beat_peak    = 0;
+  int pass_request_peak = 0;
 
   // ------------------------------------------------------------
   // Errors

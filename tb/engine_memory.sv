@@ -32,6 +32,8 @@ module engine_memory
   localparam int SALT         = 17;
   localparam int RELEASE_WAIT = 48;
   localparam int FIRST_SPREAD = 24;
+  localparam int SPLIT_IDLE   = 64;
+  localparam int SPLIT_WAIT   = 600;
 
   longint unsigned cycle        = 0;
   longint unsigned random_state = 1;
@@ -57,6 +59,11 @@ module engine_memory
   bit              showing   = 1'b0;
   bit [8:0]        shown     = '0;
   bit              releasing = 1'b0;
+
+  // Second beats held back, and when each was due
+  bit [8:0]        held_beat  [$];
+  longint unsigned held_since [$];
+  longint unsigned last_request = 0;
 
   // ------------------------------------------------------------
   // Lane read tracking
@@ -136,8 +143,29 @@ module engine_memory
     end
     due_beat.push_back({~last_beat, tag});
     due_cycle.push_back(first_slot);
-    due_beat.push_back({last_beat, tag});
-    due_cycle.push_back(last_slot);
+    if (split_hold) begin
+      slot_used.delete(last_slot);
+      held_beat.push_back({last_beat, tag});
+      held_since.push_back(last_slot);
+    end else begin
+      due_beat.push_back({last_beat, tag});
+      due_cycle.push_back(last_slot);
+    end
+  endfunction
+
+  // Held second beats go out together once the engine has stopped asking
+  // for SPLIT_IDLE cycles or the oldest has waited SPLIT_WAIT cycles. The
+  // port's request count is left to the engine, so a design that opens too
+  // many requests shows it here.
+  function automatic void release_held();
+    if (held_beat.size() == 0) return;
+    if (cycle - last_request < SPLIT_IDLE && cycle < held_since[0] + SPLIT_WAIT) return;
+    foreach (held_beat[i]) begin
+      due_beat.push_back(held_beat[i]);
+      due_cycle.push_back(claim_slot(cycle + 1, cycle + 1));
+    end
+    held_beat.delete();
+    held_since.delete();
   endfunction
 
   // ------------------------------------------------------------
@@ -231,6 +259,8 @@ module engine_memory
       due_beat.delete();
       due_cycle.delete();
       slot_used.delete();
+      held_beat.delete();
+      held_since.delete();
       beat_count    = 0;
       request_count = 0;
       showing       = 1'b0;
@@ -265,6 +295,7 @@ module engine_memory
           lane_open[lane]++;
           beat_count += 2;
           request_count++;
+          last_request = cycle;
           schedule(rd_req_tag);
         end
       end
@@ -295,8 +326,10 @@ module engine_memory
       // Port bounds, counted after this edge's transfers: a beat from the
       // edge that takes its request to the edge that takes the beat, a
       // request until the edge that takes its second beat
-      if (beat_count > beat_peak)       beat_peak    = beat_count;
-      if (request_count > request_peak) request_peak = request_count;
+      if (beat_count > beat_peak)            beat_peak         = beat_count;
+      if (request_count > request_peak)      request_peak      = request_count;
+      if (beat_count > pass_beat_peak)       pass_beat_peak    = beat_count;
+      if (request_count > pass_request_peak) pass_request_peak = request_count;
       // Each bound is reported once a run, and the peak line at the end
       // gives how far it went.
       if (beat_count > MAX_BEATS && !beats_over)
@@ -305,6 +338,8 @@ module engine_memory
         fail("read", $sformatf("read port bound exceeded: %0d requests open, at most %0d", request_count, MAX_REQUESTS));
       if (beat_count > MAX_BEATS)       beats_over    = 1'b1;
       if (request_count > MAX_REQUESTS) requests_over = 1'b1;
+
+      release_held();
 
       // next beat
       if (!showing) begin
@@ -328,6 +363,22 @@ module engine_memory
           else if (ready_count >= MAX_BEATS || cycle + 1 - oldest >= RELEASE_WAIT) releasing = 1'b1;
           if (!releasing) pick = -1;
           else if (pick >= 0) begin
+            choice = random_range(random_state, 0, ready_count - 1);
+            foreach (due_cycle[i]) begin
+              if (due_cycle[i] <= cycle + 1) begin
+                if (choice == 0) pick = i;
+                choice--;
+              end
+            end
+          end
+        end
+
+        // Held answers: most cycles stay idle, and the beat sent is any
+        // of those due
+        if (rsp_hold_pct > 0 && pick >= 0) begin
+          if (random_percent(random_state, rsp_hold_pct)) begin
+            pick = -1;
+          end else begin
             choice = random_range(random_state, 0, ready_count - 1);
             foreach (due_cycle[i]) begin
               if (due_cycle[i] <= cycle + 1) begin

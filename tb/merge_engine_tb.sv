@@ -529,6 +529,12 @@ module merge_engine_tb;
     while (bist_running) @(negedge clk);
   endtask
 
+  function automatic void end_pass(string name);
+    $display("pass %s: peak %0d beats requested and not taken, %0d requests open", name, pass_beat_peak, pass_request_peak);
+    pass_beat_peak    = 0;
+    pass_request_peak = 0;
+  endfunction
+
   function automatic void formats_settings();
     case_name        = "edge";
     latency_min      = 20;
@@ -645,6 +651,14 @@ module merge_engine_tb;
       end
       "formats": begin
         formats_settings();
+      end
+      "read_order": begin
+        case_name    = "random1";
+        latency_min  = 20;
+        latency_max  = 140;
+        beat_shuffle = 1'b1;
+        feed_shuffle = 1'b1;
+        rsp_hold_pct = 90;
       end
       default: begin
         fail("bench", {"unknown test '", test_name, "'"});
@@ -783,6 +797,20 @@ module merge_engine_tb;
         reset_engine(20, jobs.size());
         wait_results(jobs.size());
         $display("%0d jobs done in %0d cycles after reset", jobs.size(), cycle - release_cycle);
+      end
+
+      "read_order": begin
+        // 90% of answer cycles idle, beats in any order
+        wait_results(jobs.size());
+        end_pass("held_answers");
+
+        // Each request's first beat answered, its second held back until
+        // the engine stops asking, so up to 31 requests are open
+        rsp_hold_pct = 0;
+        split_hold   = 1'b1;
+        queue_case();
+        wait_results(2 * jobs.size());
+        end_pass("second_beats_held");
       end
 
       "bist_fault": begin

@@ -31,6 +31,7 @@ runs=(
   "+test=bist_fault +sram_fault=fakeregfile_128x64"
   "+test=random +seed=11"
   "+test=widths"
+  "+test=read_order +seed=13"
 )
 
 rebuild=1
