@@ -64,10 +64,11 @@ package engine_case_pkg;
   int ack_hold_pct     = 0;
   int measure_job      = -1;
 
-  // Read answer orders: share of answer cycles left idle, and second
-  // beats held back
+  // Read answer orders: share of answer cycles left idle, second beats
+  // held back, and a lane sequence that the answers follow
   int rsp_hold_pct     = 0;
   bit split_hold       = 1'b0;
+  int fill_lanes [$];
 
   // ------------------------------------------------------------
   // Read port peaks, over the run and over the current pass

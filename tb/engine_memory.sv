@@ -34,6 +34,9 @@ module engine_memory
   localparam int FIRST_SPREAD = 24;
   localparam int SPLIT_IDLE   = 64;
   localparam int SPLIT_WAIT   = 600;
+  localparam int FILL_POOL    = 32;
+  localparam int FILL_IDLE    = 16;
+  localparam int FILL_WAIT    = 16;
 
   longint unsigned cycle        = 0;
   longint unsigned random_state = 1;
@@ -64,6 +67,13 @@ module engine_memory
   bit [8:0]        held_beat  [$];
   longint unsigned held_since [$];
   longint unsigned last_request = 0;
+
+  // Lane sequence: the count of beats taken since reset picks the lane.
+  // Answers start once FILL_POOL beats are due or the engine has stopped
+  // asking for FILL_IDLE cycles.
+  longint unsigned beats_sent = 0;
+  bit              filling    = 1'b0;
+  int              fill_stall = 0;
 
   // ------------------------------------------------------------
   // Lane read tracking
@@ -265,6 +275,9 @@ module engine_memory
       request_count = 0;
       showing       = 1'b0;
       releasing     = 1'b0;
+      beats_sent    = 0;
+      filling       = 1'b0;
+      fill_stall    = 0;
       for (int lane = 0; lane < FAN_IN; lane++) begin
         lane_taken[lane] = 0;
         lane_run[lane]   = -1;
@@ -315,6 +328,7 @@ module engine_memory
         end
         open_beats[tag][beat] = 1'b0;
         beat_count--;
+        beats_sent++;
         if (open_beats[tag] == 2'b00) begin
           open_request[tag] = 1'b0;
           lane_open[tag[7:4]]--;
@@ -385,6 +399,34 @@ module engine_memory
                 if (choice == 0) pick = i;
                 choice--;
               end
+            end
+          end
+        end
+
+        // Lane sequence: the oldest due beat of the lane that the sequence
+        // names next, or of any lane once that lane has kept it waiting
+        // FILL_WAIT cycles
+        if (fill_lanes.size() > 0) begin
+          if (ready_count == 0) filling = 1'b0;
+          else if (ready_count >= FILL_POOL || cycle - last_request >= FILL_IDLE) filling = 1'b1;
+          if (!filling) begin
+            pick = -1;
+          end else begin
+            lane   = fill_lanes[beats_sent % fill_lanes.size()];
+            found  = -1;
+            oldest = '1;
+            foreach (due_cycle[i]) begin
+              if (due_cycle[i] <= cycle + 1 && int'(due_beat[i][7:4]) == lane && due_cycle[i] < oldest) begin
+                oldest = due_cycle[i];
+                found  = i;
+              end
+            end
+            if (found >= 0 || fill_stall >= FILL_WAIT) begin
+              if (found >= 0) pick = found;
+              fill_stall = 0;
+            end else begin
+              pick = -1;
+              fill_stall++;
             end
           end
         end

@@ -811,6 +811,28 @@ module merge_engine_tb;
         queue_case();
         wait_results(2 * jobs.size());
         end_pass("second_beats_held");
+
+        // From a reset, with a fixed latency and lanes started in order, the
+        // answers follow a lane sequence that keeps the head lane of the last
+        // staging bank busy in the other banks. That bank then holds all
+        // eight beats with its write pointer on its last entry. Both
+        // sequences reach it on the multijob case, at latencies of 3 and 2.
+        if (!load_case("multijob")) finish_run();
+        split_hold   = 1'b0;
+        beat_shuffle = 1'b0;
+        feed_shuffle = 1'b0;
+        latency_min  = 3;
+        latency_max  = 3;
+        fill_lanes   = '{1, 1, 3, 0, 0, 2, 0, 1, 2, 1, 2, 3, 0, 2, 0, 3, 3, 1, 2, 3, 1, 0, 3, 2};
+        reset_engine(16, jobs.size());
+        wait_results(jobs.size());
+        latency_min  = 2;
+        latency_max  = 2;
+        fill_lanes   = '{3, 3, 0, 2, 0, 1, 0, 1, 1, 2, 0, 3, 2, 2, 1, 3};
+        reset_engine(16, jobs.size());
+        wait_results(jobs.size());
+        end_pass("lane_sequence");
+        fill_lanes.delete();
       end
 
       "bist_fault": begin
