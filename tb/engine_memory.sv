@@ -32,6 +32,11 @@ module engine_memory
   localparam int SALT         = 17;
   localparam int RELEASE_WAIT = 48;
   localparam int FIRST_SPREAD = 24;
+  localparam int SPLIT_IDLE   = 64;
+  localparam int SPLIT_WAIT   = 600;
+  localparam int FILL_POOL    = 32;
+  localparam int FILL_IDLE    = 16;
+  localparam int FILL_WAIT    = 16;
 
   longint unsigned cycle        = 0;
   longint unsigned random_state = 1;
@@ -43,7 +48,10 @@ module engine_memory
   bit              open_request [256];
   bit [1:0]        open_beats   [256];
   longint unsigned open_addr    [256];
-  int              beat_count   = 0;
+  int              beat_count    = 0;
+  int              request_count = 0;
+  bit              beats_over    = 1'b0;
+  bit              requests_over = 1'b0;
 
   // ------------------------------------------------------------
   // Response schedule: {beat, tag} and the edge at which it is due
@@ -54,6 +62,18 @@ module engine_memory
   bit              showing   = 1'b0;
   bit [8:0]        shown     = '0;
   bit              releasing = 1'b0;
+
+  // Second beats held back, and when each was due
+  bit [8:0]        held_beat  [$];
+  longint unsigned held_since [$];
+  longint unsigned last_request = 0;
+
+  // Lane sequence: the count of beats taken since reset picks the lane.
+  // Answers start once FILL_POOL beats are due or the engine has stopped
+  // asking for FILL_IDLE cycles.
+  longint unsigned beats_sent = 0;
+  bit              filling    = 1'b0;
+  int              fill_stall = 0;
 
   // ------------------------------------------------------------
   // Lane read tracking
@@ -133,8 +153,29 @@ module engine_memory
     end
     due_beat.push_back({~last_beat, tag});
     due_cycle.push_back(first_slot);
-    due_beat.push_back({last_beat, tag});
-    due_cycle.push_back(last_slot);
+    if (split_hold) begin
+      slot_used.delete(last_slot);
+      held_beat.push_back({last_beat, tag});
+      held_since.push_back(last_slot);
+    end else begin
+      due_beat.push_back({last_beat, tag});
+      due_cycle.push_back(last_slot);
+    end
+  endfunction
+
+  // Held second beats go out together once the engine has stopped asking
+  // for SPLIT_IDLE cycles or the oldest has waited SPLIT_WAIT cycles. The
+  // port's request count is left to the engine, so a design that opens too
+  // many requests shows it here.
+  function automatic void release_held();
+    if (held_beat.size() == 0) return;
+    if (cycle - last_request < SPLIT_IDLE && cycle < held_since[0] + SPLIT_WAIT) return;
+    foreach (held_beat[i]) begin
+      due_beat.push_back(held_beat[i]);
+      due_cycle.push_back(claim_slot(cycle + 1, cycle + 1));
+    end
+    held_beat.delete();
+    held_since.delete();
   endfunction
 
   // ------------------------------------------------------------
@@ -228,9 +269,15 @@ module engine_memory
       due_beat.delete();
       due_cycle.delete();
       slot_used.delete();
-      beat_count = 0;
-      showing    = 1'b0;
-      releasing  = 1'b0;
+      held_beat.delete();
+      held_since.delete();
+      beat_count    = 0;
+      request_count = 0;
+      showing       = 1'b0;
+      releasing     = 1'b0;
+      beats_sent    = 0;
+      filling       = 1'b0;
+      fill_stall    = 0;
       for (int lane = 0; lane < FAN_IN; lane++) begin
         lane_taken[lane] = 0;
         lane_run[lane]   = -1;
@@ -254,13 +301,14 @@ module engine_memory
         end else if (open_request[rd_req_tag]) begin
           fail("read", $sformatf("request tag %h reused while outstanding (unit %h)", rd_req_tag, rd_req_addr));
         end else begin
-          if (beat_count + 2 > MAX_BEATS) fail("read", $sformatf("more than %0d beats in flight", MAX_BEATS));
           check_address(lane, rd_req_addr);
           open_request[rd_req_tag] = 1'b1;
           open_beats[rd_req_tag]   = 2'b11;
           open_addr[rd_req_tag]    = rd_req_addr;
           lane_open[lane]++;
           beat_count += 2;
+          request_count++;
+          last_request = cycle;
           schedule(rd_req_tag);
         end
       end
@@ -280,12 +328,32 @@ module engine_memory
         end
         open_beats[tag][beat] = 1'b0;
         beat_count--;
+        beats_sent++;
         if (open_beats[tag] == 2'b00) begin
           open_request[tag] = 1'b0;
           lane_open[tag[7:4]]--;
+          request_count--;
         end
         showing = 1'b0;
       end
+
+      // Port bounds, counted after this edge's transfers: a beat from the
+      // edge that takes its request to the edge that takes the beat, a
+      // request until the edge that takes its second beat
+      if (beat_count > beat_peak)            beat_peak         = beat_count;
+      if (request_count > request_peak)      request_peak      = request_count;
+      if (beat_count > pass_beat_peak)       pass_beat_peak    = beat_count;
+      if (request_count > pass_request_peak) pass_request_peak = request_count;
+      // Each bound is reported once a run, and the peak line at the end
+      // gives how far it went.
+      if (beat_count > MAX_BEATS && !beats_over)
+        fail("read", $sformatf("read port bound exceeded: %0d beats requested and not taken, at most %0d", beat_count, MAX_BEATS));
+      if (request_count > MAX_REQUESTS && !requests_over)
+        fail("read", $sformatf("read port bound exceeded: %0d requests open, at most %0d", request_count, MAX_REQUESTS));
+      if (beat_count > MAX_BEATS)       beats_over    = 1'b1;
+      if (request_count > MAX_REQUESTS) requests_over = 1'b1;
+
+      release_held();
 
       // next beat
       if (!showing) begin
@@ -315,6 +383,50 @@ module engine_memory
                 if (choice == 0) pick = i;
                 choice--;
               end
+            end
+          end
+        end
+
+        // Held answers: most cycles stay idle, and the beat sent is any
+        // of those due
+        if (rsp_hold_pct > 0 && pick >= 0) begin
+          if (random_percent(random_state, rsp_hold_pct)) begin
+            pick = -1;
+          end else begin
+            choice = random_range(random_state, 0, ready_count - 1);
+            foreach (due_cycle[i]) begin
+              if (due_cycle[i] <= cycle + 1) begin
+                if (choice == 0) pick = i;
+                choice--;
+              end
+            end
+          end
+        end
+
+        // Lane sequence: the oldest due beat of the lane that the sequence
+        // names next, or of any lane once that lane has kept it waiting
+        // FILL_WAIT cycles
+        if (fill_lanes.size() > 0) begin
+          if (ready_count == 0) filling = 1'b0;
+          else if (ready_count >= FILL_POOL || cycle - last_request >= FILL_IDLE) filling = 1'b1;
+          if (!filling) begin
+            pick = -1;
+          end else begin
+            lane   = fill_lanes[beats_sent % fill_lanes.size()];
+            found  = -1;
+            oldest = '1;
+            foreach (due_cycle[i]) begin
+              if (due_cycle[i] <= cycle + 1 && int'(due_beat[i][7:4]) == lane && due_cycle[i] < oldest) begin
+                oldest = due_cycle[i];
+                found  = i;
+              end
+            end
+            if (found >= 0 || fill_stall >= FILL_WAIT) begin
+              if (found >= 0) pick = found;
+              fill_stall = 0;
+            end else begin
+              pick = -1;
+              fill_stall++;
             end
           end
         end

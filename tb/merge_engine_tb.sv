@@ -481,6 +481,8 @@ module merge_engine_tb;
   // Sequence tasks
   // ============================================================
   function automatic void finish_run();
+    $display("read port peak %0d beats requested and not taken, %0d requests open (bounds %0d and %0d)",
+             beat_peak, request_peak, MAX_BEATS, MAX_REQUESTS);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -526,6 +528,25 @@ module merge_engine_tb;
   task automatic wait_bist_done();
     while (bist_running) @(negedge clk);
   endtask
+
+  function automatic void end_pass(string name);
+    $display("pass %s: peak %0d beats requested and not taken, %0d requests open", name, pass_beat_peak, pass_request_peak);
+    pass_beat_peak    = 0;
+    pass_request_peak = 0;
+  endfunction
+
+  function automatic void formats_settings();
+    case_name        = "edge";
+    latency_min      = 20;
+    latency_max      = 140;
+    beat_shuffle     = 1'b1;
+    rd_req_stall_pct = 20;
+    wr_req_stall_pct = 20;
+    done_stall_pct   = 20;
+    feed_shuffle     = 1'b1;
+    feed_ahead       = 1'b0;
+    feed_gap_pct     = 10;
+  endfunction
 
   // ============================================================
   // Tests
@@ -629,15 +650,15 @@ module merge_engine_tb;
         ack_hold_pct  = 3;
       end
       "formats": begin
-        case_name        = "edge";
-        latency_min      = 20;
-        latency_max      = 140;
-        beat_shuffle     = 1'b1;
-        rd_req_stall_pct = 20;
-        wr_req_stall_pct = 20;
-        done_stall_pct   = 20;
-        feed_shuffle     = 1'b1;
-        feed_gap_pct     = 10;
+        formats_settings();
+      end
+      "read_order": begin
+        case_name    = "random1";
+        latency_min  = 20;
+        latency_max  = 140;
+        beat_shuffle = 1'b1;
+        feed_shuffle = 1'b1;
+        rsp_hold_pct = 90;
       end
       default: begin
         fail("bench", {"unknown test '", test_name, "'"});
@@ -758,6 +779,60 @@ module merge_engine_tb;
             fail("read", $sformatf("long run on lane %0d took %0d cycles with the request port stalled, more than %0d",
                                    (shift + FAN_IN - 1) % FAN_IN, cycle - window_start, WINDOW_CYCLES));
         end
+      end
+
+      "edge": begin
+        wait_results(jobs.size());
+        $display("%0d jobs done in %0d cycles after reset", jobs.size(), cycle - release_cycle);
+
+        // The formats pass: the same case from a reset, with stalls on every
+        // port and the random streams of seed 7. It runs here, not as a run
+        // of its own, to keep the run list within the twelve runs that the
+        // sign-off command takes.
+        formats_settings();
+        seed          = 7;
+        feed_random   = seed_state(3);
+        memory.seeded = 1'b0;
+        writer.seeded = 1'b0;
+        reset_engine(20, jobs.size());
+        wait_results(jobs.size());
+        $display("%0d jobs done in %0d cycles after reset", jobs.size(), cycle - release_cycle);
+      end
+
+      "read_order": begin
+        // 90% of answer cycles idle, beats in any order
+        wait_results(jobs.size());
+        end_pass("held_answers");
+
+        // Each request's first beat answered, its second held back until
+        // the engine stops asking, so up to 31 requests are open
+        rsp_hold_pct = 0;
+        split_hold   = 1'b1;
+        queue_case();
+        wait_results(2 * jobs.size());
+        end_pass("second_beats_held");
+
+        // From a reset, with a fixed latency and lanes started in order, the
+        // answers follow a lane sequence that keeps the head lane of the last
+        // staging bank busy in the other banks. That bank then holds all
+        // eight beats with its write pointer on its last entry. Both
+        // sequences reach it on the multijob case, at latencies of 3 and 2.
+        if (!load_case("multijob")) finish_run();
+        split_hold   = 1'b0;
+        beat_shuffle = 1'b0;
+        feed_shuffle = 1'b0;
+        latency_min  = 3;
+        latency_max  = 3;
+        fill_lanes   = '{1, 1, 3, 0, 0, 2, 0, 1, 2, 1, 2, 3, 0, 2, 0, 3, 3, 1, 2, 3, 1, 0, 3, 2};
+        reset_engine(16, jobs.size());
+        wait_results(jobs.size());
+        latency_min  = 2;
+        latency_max  = 2;
+        fill_lanes   = '{3, 3, 0, 2, 0, 1, 0, 1, 1, 2, 0, 3, 2, 2, 1, 3};
+        reset_engine(16, jobs.size());
+        wait_results(jobs.size());
+        end_pass("lane_sequence");
+        fill_lanes.delete();
       end
 
       "bist_fault": begin
