@@ -22,14 +22,17 @@ Cluster: Power and IR Drop.
 
 The design is not signed off. In the clean run of release 1.0 (R019) the
 partition passes the sign-off command in full, and the top passes every
-check but one, which stands open on the item of section 10.
+check but one, which stands open on the item of section 11.
 
 2 Views
 =======
 
 ``make handoff`` writes the views of both levels into
-``build/handoff/merge_engine`` and ``build/handoff/merge_top``, after
-routing and the GDS, with a ``manifest.txt`` of their SHA-256 sums.
+``build/handoff/merge_engine`` and ``build/handoff/merge_top`` once the
+level's sign-off run has ended, since the SDCs take their references from
+that run. ``make signoff`` writes them after both runs. Each folder has a
+``manifest.txt`` that gives every file's SHA-256 sum, its kind and the
+flow stage that made it, and the commit that it was built from.
 ``make handoff-merge_engine`` and ``make handoff-merge_top`` write one
 level, and ``make gds`` writes the GDS alone. The table below lists the
 views of a level ``NAME``.
@@ -37,6 +40,8 @@ views of a level ``NAME``.
 ========== ============================ ================================ ============================================
 View       Files                        Corners                          Left out
 ========== ============================ ================================ ============================================
+Database   ``NAME.odb``, ``NAME.def``   --                               none, as they are the routed layout after
+                                                                         the ECO stage that was signed off
 GDS        ``NAME.gds``                 --                               SRAM layout, since the macros are black
                                                                          boxes with their LEF pins only
 LEF        ``NAME.lef``                 --                               internal shapes, since the abstract holds
@@ -49,8 +54,9 @@ Netlist    ``NAME.v``                   --                               supply 
 SPEF       ``NAME_slow.spef``,          the three corners above          any spread between corners, as one set
            ``NAME_typical.spef``,                                        of RC rules serves all three, so the
            ``NAME_fast.spef``                                            files carry the same parasitics
-SDC        ``NAME.func.sdc``,           one file a mode                  none, as they are the constraints as
-           ``NAME.shift.sdc``                                            signed off
+SDC        ``NAME.MODE.CORNER.sdc``     one file a mode and corner, or   none, as they are the constraints as
+                                        ``NAME.MODE.sdc`` where the      signed off, in plain SDC
+                                        corners agree
 ========== ============================ ================================ ============================================
 
 The timing models are written from the routed layout with its extracted
@@ -61,10 +67,19 @@ the SRAM timing, power and layout are estimates and the integrator must
 replace the macros. The partition's SDCs derate the SRAMs by 10% for this
 reason, against 5% on the cells.
 
-The SDCs set the reference of the port budgets from the sign-off
-command's SDC procedures (``/opt/signoff/sdc.tcl``, ``at_mean_arrival``),
-which put it at the mean clock arrival of the level's registers. A reader
-without those procedures must set the same reference in its own way.
+The project's SDCs set the reference of the port budgets with the
+sign-off command's SDC procedures, which put it at the register nearest
+the mean clock arrival of the level and mark every clock as propagated.
+The hand-off SDCs are the same constraints with that register written out
+as a ``-reference_pin`` for each corner, as the sign-off run chose it, and
+with the clocks set propagated, so they need no procedure. At the slow
+corner, for example, the top's core-clock ports count from
+``u_core_status.done_data_stage[39]`` in release 1.0. ``make handoff-sdc``
+times the ports of the final layout of each level in every mode and
+corner, once with the project's SDC and once with the hand-off SDC, on
+the sign-off run's parasitics, and fails when a path's slack differs by
+more than 1 ps. The procedure's choice outside the command can fall on a
+neighbouring register whose clock arrives within 1 ps of it.
 
 3 Outline and pins
 ==================
@@ -194,7 +209,34 @@ pitch) land on them through via arrays with a cut pitch of 0.34 x
 0.08 um. The partition's abstract blocks M1 to M6 over its whole outline,
 so nothing of the top is routed across a partition below M7.
 
-8 Scan
+8 Channel controllers
+=====================
+
+The engines bound the reads that a channel controller must hold, as the
+interface specification states in sections 3.3 and 4.2. An engine keeps at
+most 32 beats requested and not yet taken, and at most 31 requests open,
+since it counts beats and a controller may answer the two beats of a
+request apart. The table below gives the sizes that let a controller take
+every request of the six engines without holding ``chN_rd_req_ready`` low.
+A smaller controller is legal, and then lowers the rate while its ready is
+low.
+
+=========================== ========== ==================================================
+Resource of one controller  Entries    Reason
+=========================== ========== ==================================================
+Read tags                   186        six engines with 31 open requests each, all of
+                                       which may fall on one channel
+Read data, in beats         192        six engines with 32 beats each requested and not
+                                       yet taken
+Write units                 any        the engines do not bound them, so the controller
+                                       sets its own bound with ``chN_wr_req_ready``
+=========================== ========== ==================================================
+
+The tag of a read is 11 bits (engine and engine tag) and is returned as
+given. A write acknowledgement carries only the engine number, in any
+order.
+
+9 Scan
 ======
 
 Every flop is a scan flop. The top has eight chains from ``scan_in[7:0]``
@@ -228,8 +270,8 @@ A full load takes 18,690 shift cycles, 186.9 us at 100 MHz. The tester
 drives ``scan_in`` and samples ``scan_out`` with 4 ns on each side of the
 chains, and the other ports hold still while the chains shift.
 
-9 Self-test
-===========
+10 Self-test
+============
 
 Each engine runs a march C- over its eight SRAMs, about 1,300 cycles for
 a 128-word macro. At the top, software starts it and reads the result
@@ -254,7 +296,7 @@ reports on ``bist_busy``, ``bist_done``, ``bist_pass`` and
 ``bist_fail_macro`` (interface specification, section 3.6, which also
 numbers the macros).
 
-10 Open items
+11 Open items
 =============
 
 The table below lists the item that keeps the top from sign-off.
