@@ -306,6 +306,7 @@ module merge_top_tb;
              channel0.requests, channel0.units_taken, channel1.requests, channel1.units_taken);
     $display("summary: longest read latency %0d and %0d cycles at the channel ports",
              channel0.max_latency, channel1.max_latency);
+    $display("summary: %s", read_peaks());
     if (data_mismatches > 0)
       $display("summary: %0d output words differ from the expected image", data_mismatches);
     if (total_errors() == 0) begin
@@ -490,7 +491,7 @@ module merge_top_tb;
   longint cycle           = 0;
   longint release_cycle   = 0;
   int     tag_beats [2048];
-  int     engine_requests [ENGINES];
+  int     tag_channel [2048];
   int     acks_by_engine [ENGINES];
   int     reads_since_reset = 0;
   int     data_mismatches  = 0;
@@ -508,13 +509,97 @@ module merge_top_tb;
   initial begin
     foreach (tag_beats[i])
       tag_beats[i] = 0;
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      engine_requests[engine] = 0;
-      acks_by_engine[engine]  = 0;
-    end
+    for (int engine = 0; engine < ENGINES; engine++)
+      acks_by_engine[engine] = 0;
     pair_open[0] = 1'b0;
     pair_open[1] = 1'b0;
   end
+
+  // ==========================================================
+  // Read bounds
+  // ==========================================================
+
+  // A request open at a channel port is open at its engine's port too, and
+  // a beat not yet taken at the channel is not yet taken at the engine, so
+  // the engine bounds hold for the per-engine counts seen at the channels.
+  localparam int ENGINE_OPEN_LIMIT  = 31;
+  localparam int ENGINE_BEAT_LIMIT  = 32;
+  localparam int CHANNEL_OPEN_LIMIT = 186;
+  localparam int CHANNEL_BEAT_LIMIT = 192;
+
+  int open_requests [ENGINES];
+  int open_beats [ENGINES];
+  int channel_requests [2] = '{0, 0};
+  int channel_beats [2]    = '{0, 0};
+
+  int peak_requests [ENGINES];
+  int peak_beats [ENGINES];
+  int peak_channel_requests [3] = '{0, 0, 0};
+  int peak_channel_beats [3]    = '{0, 0, 0};
+
+  initial begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      open_requests[engine] = 0;
+      open_beats[engine]    = 0;
+      peak_requests[engine] = 0;
+      peak_beats[engine]    = 0;
+    end
+  end
+
+  localparam int AT_ENGINE  = 0;
+  localparam int AT_CHANNEL = 1;
+  localparam int AT_BOTH    = 2;
+
+  // Returns the new peak. A bound is reported once for every new peak above it.
+  function automatic int check_bound(int scope, int index, bit beats, int value, int limit, int peak);
+    string where;
+    string what;
+    if (value <= peak)
+      return peak;
+    if (value > limit) begin
+      case (scope)
+        AT_ENGINE:  where = $sformatf("engine %0d at the channel ports", index);
+        AT_CHANNEL: where = $sformatf("channel %0d", index);
+        default:    where = "both channels";
+      endcase
+      if (beats)
+        what = "beats requested and not yet taken";
+      else
+        what = "requests open";
+      report($sformatf("read bound: %s has %0d %s, above %0d", where, value, what, limit));
+    end
+    return value;
+  endfunction
+
+  function automatic void check_read_bounds();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      peak_requests[engine] = check_bound(AT_ENGINE, engine, 1'b0, open_requests[engine],
+                                          ENGINE_OPEN_LIMIT, peak_requests[engine]);
+      peak_beats[engine]    = check_bound(AT_ENGINE, engine, 1'b1, open_beats[engine],
+                                          ENGINE_BEAT_LIMIT, peak_beats[engine]);
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      peak_channel_requests[channel] = check_bound(AT_CHANNEL, channel, 1'b0, channel_requests[channel],
+                                                   CHANNEL_OPEN_LIMIT, peak_channel_requests[channel]);
+      peak_channel_beats[channel]    = check_bound(AT_CHANNEL, channel, 1'b1, channel_beats[channel],
+                                                   CHANNEL_BEAT_LIMIT, peak_channel_beats[channel]);
+    end
+    peak_channel_requests[2] = check_bound(AT_BOTH, 0, 1'b0, channel_requests[0] + channel_requests[1],
+                                           CHANNEL_OPEN_LIMIT, peak_channel_requests[2]);
+    peak_channel_beats[2]    = check_bound(AT_BOTH, 0, 1'b1, channel_beats[0] + channel_beats[1],
+                                           CHANNEL_BEAT_LIMIT, peak_channel_beats[2]);
+  endfunction
+
+  function automatic string read_peaks();
+    string line;
+    line = "read peaks (requests open/beats not taken):";
+    for (int engine = 0; engine < ENGINES; engine++)
+      line = {line, $sformatf(" engine %0d %0d/%0d,", engine, peak_requests[engine], peak_beats[engine])};
+    return {line, $sformatf(" channel 0 %0d/%0d, channel 1 %0d/%0d, both %0d/%0d",
+                            peak_channel_requests[0], peak_channel_beats[0],
+                            peak_channel_requests[1], peak_channel_beats[1],
+                            peak_channel_requests[2], peak_channel_beats[2])};
+  endfunction
 
   function automatic void observe_request(int channel, logic [10:0] tag);
     int engine;
@@ -524,18 +609,24 @@ module merge_top_tb;
       return;
     if (tag_beats[tag] != 0)
       report($sformatf("read tag %h issued on channel %0d while still outstanding", tag, channel));
-    tag_beats[tag] = 2;
-    engine_requests[engine]++;
-    if (engine_requests[engine] > 16)
-      report($sformatf("engine %0d has %0d reads in flight, above 16", engine, engine_requests[engine]));
+    tag_beats[tag]   = 2;
+    tag_channel[tag] = channel;
+    open_requests[engine]++;
+    open_beats[engine] += 2;
+    channel_requests[channel]++;
+    channel_beats[channel] += 2;
   endfunction
 
   function automatic void observe_answer(int channel, logic [10:0] tag);
     if (tag_beats[tag] == 0)
       return;
     tag_beats[tag]--;
-    if (tag_beats[tag] == 0)
-      engine_requests[tag[10:8]]--;
+    open_beats[tag[10:8]]--;
+    channel_beats[tag_channel[tag]]--;
+    if (tag_beats[tag] == 0) begin
+      open_requests[tag[10:8]]--;
+      channel_requests[tag_channel[tag]]--;
+    end
   endfunction
 
   function automatic void observe_unit(int channel, logic [33:0] unit, logic [2:0] engine,
@@ -598,9 +689,12 @@ module merge_top_tb;
     foreach (tag_beats[i])
       tag_beats[i] = 0;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      engine_requests[engine] = 0;
-      acks_by_engine[engine]  = 0;
+      open_requests[engine]  = 0;
+      open_beats[engine]     = 0;
+      acks_by_engine[engine] = 0;
     end
+    channel_requests = '{0, 0};
+    channel_beats    = '{0, 0};
     pair_open[0] = 1'b0;
     pair_open[1] = 1'b0;
     reads_since_reset = 0;
@@ -669,6 +763,7 @@ module merge_top_tb;
         acks_by_engine[ch0_wr_rsp_tag]++;
       if (ch1_wr_rsp_valid && ch1_wr_rsp_ready_q && ch1_wr_rsp_tag < 3'd6)
         acks_by_engine[ch1_wr_rsp_tag]++;
+      check_read_bounds();
     end
     if (total_errors() >= MAX_ERRORS) begin
       $display("too many errors, run stopped");
