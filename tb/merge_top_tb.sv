@@ -1511,6 +1511,46 @@ module merge_top_tb;
     channel1.stall_percent = 10;
     run_case_jobs(1'b0, 0);
     drain(1'b0);
+    run_stalled();
+    run_held();
+  endtask
+
+  // The case's jobs again, each at an output region of its own
+  task automatic run_relocated();
+    int index;
+    for (int job = 0; job < job_count; job++) begin
+      index = new_instance(job, 1'b1);
+      submit(index, job_target(job));
+    end
+    drain(1'b0);
+  endtask
+
+  task automatic run_stalled();
+    channel0.stall_percent = 90;
+    channel1.stall_percent = 90;
+    run_relocated();
+    channel0.stall_percent = 0;
+    channel1.stall_percent = 0;
+    $display("stalled phase done at cycle %0d", cycle);
+  endtask
+
+  // First beats come back at once and second beats much later, so that
+  // every engine runs up to its limit of open requests
+  task automatic run_held();
+    channel0.latency     = 8;
+    channel1.latency     = 8;
+    channel0.jitter      = 4;
+    channel1.jitter      = 4;
+    channel0.hold_second = 400;
+    channel1.hold_second = 400;
+    run_relocated();
+    channel0.hold_second = 0;
+    channel1.hold_second = 0;
+    channel0.latency     = 96;
+    channel1.latency     = 96;
+    channel0.jitter      = 16;
+    channel1.jitter      = 16;
+    $display("held phase done at cycle %0d", cycle);
   endtask
 
   task automatic test_basic();
@@ -2100,6 +2140,8 @@ module merge_top_tb;
       "virus":      begin watchdog_cycles = 60000;  test_virus();      end
       "basic":      begin watchdog_cycles = 100000; test_basic();      end
       "contention": begin watchdog_cycles = 60000;  test_contention(); end
+      "stalled":    begin watchdog_cycles = 60000;  load_case("top_contention"); power_up(); run_stalled(); end
+      "held":       begin watchdog_cycles = 60000;  load_case("top_contention"); power_up(); run_held(); end
       "busy":       begin watchdog_cycles = 150000; test_busy();       end
       "bist":       begin watchdog_cycles = 300000; test_bist();       end
       "bist_fault": begin watchdog_cycles = 150000; test_bist_fault(); end

@@ -36,6 +36,8 @@ module top_channel #(
   // sampled low, which is the fifth edge.
   localparam int RESET_GRACE = 5;
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   typedef struct {
     longint      due;
     longint      accepted;
@@ -61,6 +63,10 @@ module top_channel #(
   int stall_percent       = 0;
   int write_stall_percent = 0;
   int capacity            = 128;
+
+  // With hold_second set, the second beat of a request is answered that
+  // many cycles after its first, so each request stays open on one beat.
+  int hold_second         = 0;
 
   // Acknowledgements of a held engine pass only while its pass count
   // lasts.
@@ -195,6 +201,12 @@ module top_channel #(
     return -1;
   endfunction
 
+  function automatic void release_second(logic [10:0] tag);
+    foreach (reads[i])
+      if (reads[i].tag == tag && reads[i].due == NEVER)
+        reads[i].due = cycle + longint'(hold_second);
+  endfunction
+
   function automatic int first_due_ack();
     foreach (acks[i])
       if (acks[i].due <= cycle && !(hold_engine[acks[i].tag] && pass_count[acks[i].tag] <= 0))
@@ -267,6 +279,8 @@ module top_channel #(
         requests++;
         for (int beat = 0; beat < 2; beat++) begin
           entry.due      = cycle + longint'(latency) + longint'($urandom_range(jitter, 0));
+          if (beat == 1 && hold_second > 0)
+            entry.due = NEVER;
           entry.accepted = cycle;
           entry.addr     = rd_req_addr_q;
           entry.tag      = rd_req_tag_q;
@@ -340,6 +354,7 @@ module top_channel #(
           rd_rsp_beat_d  = reads[index].beat;
           rd_rsp_data_d  = reads[index].beat ? data[511:256] : data[255:0];
           wr_req_ready_d = 1'b0;
+          release_second(reads[index].tag);
           reads.delete(index);
           read_turn = 1'b0;
         end else begin
