@@ -9,7 +9,10 @@ set -u
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root" || exit 1
 
-build="build/tb_top"
+# TOP_BENCH_RTL and TOP_BENCH_BUILD let a fault test build the bench on a
+# changed copy of the RTL in a folder of its own.
+rtl="${TOP_BENCH_RTL:-rtl}"
+build="${TOP_BENCH_BUILD:-build/tb_top}"
 period_ns="0.714"
 cells="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell"
 
@@ -68,7 +71,7 @@ if [ $build_again -eq 1 ]; then
   # shellcheck disable=SC2046
   if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
        --top-module merge_top_tb --Mdir "$build/obj" -o merge_top_tb \
-       rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv sim/macros/*.sv \
+       "$rtl"/common/*.sv "$rtl"/engine/*.sv "$rtl"/top/*.sv sim/macros/*.sv \
        "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
        "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
        tb/top_channel.sv tb/top_axi_master.sv tb/merge_top_tb.sv \
@@ -115,6 +118,7 @@ for run in "${runs[@]}"; do
   if [ "$verdict" = "FAIL" ]; then
     grep -m 6 -e 'ERROR' -e '%Error' -e 'watchdog' "$log" | sed 's/^/      /'
   fi
+  grep -e '^summary: read peaks' "$log" | sed 's/^/      /'
 done
 printf 'runs %.1f s\n' "$(echo "$(date +%s.%N) - $all_started" | bc)"
 echo "$passed passed, $failed failed"
