@@ -75,6 +75,7 @@ if [ $build_again -eq 1 ]; then
        "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
        "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
        tb/top_channel.sv tb/top_axi_master.sv tb/merge_top_tb.sv \
+       tests/bench/top_engine_probe.sv \
        > "$build/logs/build.log" 2>&1; then
     grep -m 20 -e '%Error' "$build/logs/build.log"
     echo "build FAILED (log in $build/logs/build.log)"
@@ -103,10 +104,11 @@ for run in "${runs[@]}"; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $started" | bc)
 
-  # the simulator's own report after $finish starts with "- "
-  last="$(grep -v -e '^- ' -e '^[[:space:]]*$' "$log" | tail -n 1)"
+  # the simulator's own report after $finish starts with "- ", and the
+  # engine port probe prints its peaks after the bench's verdict
+  last="$(grep -v -e '^- ' -e '^probe: ' -e '^[[:space:]]*$' "$log" | tail -n 1)"
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
-     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+     ! grep -q -e 'BENCH FAIL' -e 'probe: ERROR' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict="PASS"
     passed=$((passed + 1))
   else
@@ -118,7 +120,7 @@ for run in "${runs[@]}"; do
   if [ "$verdict" = "FAIL" ]; then
     grep -m 6 -e 'ERROR' -e '%Error' -e 'watchdog' "$log" | sed 's/^/      /'
   fi
-  grep -e '^summary: read peaks' "$log" | sed 's/^/      /'
+  grep -e '^summary: read peaks' -e '^probe: engine port' "$log" | sed 's/^/      /'
 done
 printf 'runs %.1f s\n' "$(echo "$(date +%s.%N) - $all_started" | bc)"
 echo "$passed passed, $failed failed"
