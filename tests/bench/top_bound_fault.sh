@@ -31,11 +31,14 @@ if [ ! -f "$log" ]; then
   exit 1
 fi
 
+# the bench's check at the channel ports and the probe's at the engine ports
 message="$(grep -m 1 'ERROR read bound:' "$log")"
-if [ $status -eq 0 ] || [ -z "$message" ]; then
+probe="$(grep -m 1 'probe: ERROR engine .* at the engine port' "$log")"
+if [ $status -eq 0 ] || [ -z "$message" ] || [ -z "$probe" ]; then
   grep -m 5 -e 'ERROR' -e 'BENCH' "$log"
-  echo "FAIL: the held run on the raised limit gives no read bound message"
+  echo "FAIL: the held run on the raised limit lacks a read bound message of the bench or of the probe"
   exit 1
 fi
 echo "$message"
-echo "PASS: the read bound check fails on the raised limit"
+echo "$probe"
+echo "PASS: the read bound checks fail on the raised limit"

@@ -5,7 +5,8 @@
 
 // The sign-off bench must not reach inside the design, so these checks
 // stand apart and are compiled in by tests/run_top_bench.sh alone. They
-// print with the prefix "probe:" and stop the run on a failure.
+// print with the prefix "probe:", and the script fails a run that shows
+// "probe: ERROR".
 
 `timescale 1ns/1ps
 
@@ -86,7 +87,6 @@ module engine_port_probe #(
 
   function automatic void fail(string message);
     $display("%0t probe: ERROR engine %0d: %s", $time, ENGINE, message);
-    $error("engine port check failed");
   endfunction
 
   // ==========================================================
