@@ -34,7 +34,7 @@ stage_env = LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* PLATFORM_DIR=$(PLATFORM_DIR) THR
 # Stages from the clock tree on time both corners in one session
 corner_env = CORNERS="slow fast" FAST_LIBS="$(FAST_LIBS)" MACRO_FAST_LIBS="$(MACRO_FAST_$*)"
 
-.PHONY: FORCE all clean place synth check check-fault route gds handoff ci ci-gate ci-early ci-function signoff
+.PHONY: FORCE all clean place synth check check-fault route gds handoff ci ci-gate ci-early ci-function bench-checks signoff
 .SECONDARY:
 
 all: place
@@ -287,7 +287,8 @@ $(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.o
 # --------------------------------------------------------------
 #  Integration and sign-off
 # --------------------------------------------------------------
-ci: route ci-gate check check-fault equiv equiv-fault-merge_engine scan-sim xprop scan-sim-fault xprop-fault ci-early ci-function
+ci: route ci-gate check check-fault equiv equiv-fault-merge_engine scan-sim xprop scan-sim-fault xprop-fault ci-early ci-function \
+    bench-checks
 
 ci-gate:
 	python3 flow/flow_gate.py --build $(BUILD_ROOT) $(LEVELS)
@@ -302,6 +303,14 @@ check-fault: $(BUILD_ROOT)/merge_engine/5_place.odb
 ci-early:
 	$(SIGNOFF) run signoff/merge_engine.toml --early build/merge_engine/5_place.def --out $(SIGNOFF_OUT)/early_merge_engine
 	$(SIGNOFF) run signoff/merge_top.toml --early build/merge_top/5_place.def --out $(SIGNOFF_OUT)/early_merge_top
+
+# The top bench with the engine port probe, which the sign-off bench may not
+# reach into, and the read bound checks of both benches on a fetcher that
+# breaks the bound
+bench-checks:
+	tests/run_top_bench.sh
+	tests/bench/bound_fault.sh $(BUILD_ROOT)/bench/bound_fault
+	tests/bench/top_bound_fault.sh
 
 ci-function:
 	$(SIGNOFF) run signoff/merge_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_merge_engine
