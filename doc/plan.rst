@@ -99,9 +99,13 @@ comparison then merges 996 keys per 1,000 cycles against the 995 asked,
 so the margin on this figure is small.
 
 The same 0.1875 beats a cycle over a round trip of about 160 cycles needs
-30 beats in flight, so the engine allows 32 beats (16 requests of 64 bytes).
-The engine counts a beat from its request until it is written into the lane
-buffer, and its staging buffer holds 32 beats. Staging therefore never
+30 beats in flight, so the engine allows 32 beats, which is 16 requests of
+64 bytes when both beats of each are answered together. The engine counts a
+beat from its request until it is written into the lane buffer, and its
+staging buffer holds 32 beats. Because it counts beats, a controller that
+answers the first beat of many requests and holds the second can see up to
+31 requests open at an engine's port, as the interface specification
+states in section 3.3. Staging therefore never
 fills, ``rd_rsp_ready`` never falls outside reset, and a bunched return of
 every outstanding beat, for example after a DRAM refresh, cannot hold a
 channel. Staging drains one 64-bit word a cycle, which is the 1.33 times
