@@ -73,6 +73,12 @@ module top_channel #(
   bit hold_engine [8];
   int pass_count [8];
 
+  // With directed set, the testbench picks each read answer: the model
+  // answers the entry at directed_index and nothing while it is negative.
+  bit directed            = 1'b0;
+  int directed_index      = -1;
+  int directed_sent       = 0;
+
   // ==========================================================
   // State
   // ==========================================================
@@ -342,7 +348,7 @@ module top_channel #(
       end else begin
         stall         = stall_percent > 0 && $urandom_range(99, 0) < stall_percent;
         write_waiting = wr_req_valid_q === 1'b1;
-        index         = first_due_read();
+        index         = directed ? directed_index : first_due_read();
         if (stall) begin
           rd_rsp_valid_d = 1'b0;
           wr_req_ready_d = 1'b0;
@@ -357,6 +363,10 @@ module top_channel #(
           release_second(reads[index].tag);
           reads.delete(index);
           read_turn = 1'b0;
+          if (directed) begin
+            directed_index = -1;
+            directed_sent++;
+          end
         end else begin
           rd_rsp_valid_d = 1'b0;
           wr_req_ready_d = !(write_stall_percent > 0 && $urandom_range(99, 0) < write_stall_percent);
