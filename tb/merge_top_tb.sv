@@ -330,6 +330,8 @@ module merge_top_tb;
   logic [33:0] expect_len [$];
   logic [39:0] expect_keys [$];
 
+  // A case loaded after another adds its jobs after the earlier ones, and
+  // its memory words over theirs.
   task automatic load_case(input string name);
     int          file;
     string       line;
@@ -337,6 +339,10 @@ module merge_top_tb;
     logic [36:0] word_address;
     int          words;
     int          offset;
+    int          first_job;
+    int          count;
+    logic [63:0] case_jobs [$];
+    logic [63:0] case_expect [$];
 
     file = $fopen({"tests/cases/", name, "/memory.hex"}, "r");
     if (file == 0) begin
@@ -369,20 +375,31 @@ module merge_top_tb;
     end
     $fclose(file);
 
-    read_words({"tests/cases/", name, "/jobs.hex"}, job_words);
-    read_words({"tests/cases/", name, "/expect.hex"}, expect_words);
-    if (job_words.size() == 0) begin
+    read_words({"tests/cases/", name, "/jobs.hex"}, case_jobs);
+    read_words({"tests/cases/", name, "/expect.hex"}, case_expect);
+    if (case_jobs.size() == 0) begin
       report($sformatf("case %s: no jobs", name));
       finish_bench();
     end
-    job_count = int'(job_words[0]);
-    if (job_words.size() != 1 + job_count * (FAN_IN + 2))
-      report($sformatf("case %s: jobs.hex holds %0d words for %0d jobs", name, job_words.size(), job_count));
+    count = int'(case_jobs[0]);
+    if (case_jobs.size() != 1 + count * (FAN_IN + 2))
+      report($sformatf("case %s: jobs.hex holds %0d words for %0d jobs", name, case_jobs.size(), count));
 
-    offset = 0;
-    for (int job = 0; job < job_count; job++) begin
+    // job word 0 holds the count over every case loaded
+    first_job = job_count;
+    job_count += count;
+    if (job_words.size() == 0)
+      job_words.push_back('0);
+    job_words[0] = 64'(job_count);
+    for (int i = 1; i < case_jobs.size(); i++)
+      job_words.push_back(case_jobs[i]);
+
+    offset = expect_words.size();
+    foreach (case_expect[i])
+      expect_words.push_back(case_expect[i]);
+    for (int job = first_job; job < job_count; job++) begin
       if (offset + 3 > expect_words.size()) begin
-        report($sformatf("case %s: expect.hex ends at job %0d", name, job));
+        report($sformatf("case %s: expect.hex ends at job %0d", name, job - first_job));
         finish_bench();
       end
       expect_tag.push_back(expect_words[offset][6:0]);
@@ -391,14 +408,15 @@ module merge_top_tb;
       expect_base.push_back(offset + 3);
       offset += 3 + 8 * int'(expect_words[offset + 1]);
       if (job_output(job)[45:39] != expect_tag[job])
-        report($sformatf("case %s: job %0d tag differs between jobs.hex and expect.hex", name, job));
+        report($sformatf("case %s: job %0d tag differs between jobs.hex and expect.hex", name, job - first_job));
       for (int lane = 0; lane < FAN_IN; lane++)
         if (job_lane(job, lane)[38:35] != 4'(lane) || job_lane(job, lane)[45:39] != expect_tag[job])
-          report($sformatf("case %s: job %0d lane %0d descriptor has a wrong lane or tag", name, job, lane));
+          report($sformatf("case %s: job %0d lane %0d descriptor has a wrong lane or tag", name, job - first_job, lane));
     end
     if (offset != expect_words.size())
-      report($sformatf("case %s: expect.hex has %0d words, %0d used", name, expect_words.size(), offset));
-    $display("case %s: %0d jobs, %0d input words", name, job_count, words);
+      report($sformatf("case %s: expect.hex has %0d words, %0d used", name, case_expect.size(),
+                       case_expect.size() - (expect_words.size() - offset)));
+    $display("case %s: %0d jobs, %0d input words", name, count, words);
   endtask
 
   task automatic read_words(input string path, ref logic [63:0] words [$]);
@@ -513,6 +531,90 @@ module merge_top_tb;
       acks_by_engine[engine] = 0;
     pair_open[0] = 1'b0;
     pair_open[1] = 1'b0;
+  end
+
+  // ==========================================================
+  // Lane sequence
+  // ==========================================================
+
+  // In the lane sequence phase the bench picks every read answer of both
+  // channels. Answers wait until fill_pool beats are due or no read was
+  // taken for fill_idle cycles, then come one a cycle in the lane order of
+  // fill_lanes, indexed by the beats sent. A lane with no due beat holds
+  // the order for fill_wait cycles, after which the oldest due beat goes.
+  int     fill_pool      = 32;
+  int     fill_idle      = 16;
+  int     fill_wait      = 16;
+  bit     sequence_on    = 1'b0;
+  int     fill_lanes [$];
+  bit     filling        = 1'b0;
+  int     fill_stall     = 0;
+  int     requests_seen  = 0;
+  longint last_request   = 0;
+
+  function automatic void pick_oldest(int lane, output int channel, output int index);
+    longint oldest;
+    channel = -1;
+    index   = -1;
+    oldest  = 64'h7FFF_FFFF_FFFF_FFFF;
+    foreach (channel0.reads[i])
+      if (channel0.reads[i].due <= channel0.cycle + 1 && channel0.reads[i].due < oldest &&
+          (lane < 0 || int'(channel0.reads[i].tag[7:4]) == lane)) begin
+        oldest  = channel0.reads[i].due;
+        channel = 0;
+        index   = i;
+      end
+    foreach (channel1.reads[i])
+      if (channel1.reads[i].due <= channel1.cycle + 1 && channel1.reads[i].due < oldest &&
+          (lane < 0 || int'(channel1.reads[i].tag[7:4]) == lane)) begin
+        oldest  = channel1.reads[i].due;
+        channel = 1;
+        index   = i;
+      end
+  endfunction
+
+  always @(negedge clk) begin
+    int ready;
+    int lane;
+    int channel;
+    int index;
+
+    channel0.directed       = sequence_on;
+    channel1.directed       = sequence_on;
+    channel0.directed_index = -1;
+    channel1.directed_index = -1;
+    if (channel0.requests + channel1.requests != requests_seen) begin
+      requests_seen = channel0.requests + channel1.requests;
+      last_request  = cycle;
+    end
+
+    if (sequence_on && rst_n) begin
+      ready = 0;
+      foreach (channel0.reads[i])
+        ready += channel0.reads[i].due <= channel0.cycle + 1;
+      foreach (channel1.reads[i])
+        ready += channel1.reads[i].due <= channel1.cycle + 1;
+      if (ready == 0)
+        filling = 1'b0;
+      else if (ready >= fill_pool || cycle - last_request >= fill_idle)
+        filling = 1'b1;
+
+      if (filling) begin
+        lane = fill_lanes[(channel0.directed_sent + channel1.directed_sent) % fill_lanes.size()];
+        pick_oldest(lane, channel, index);
+        if (index < 0 && fill_stall >= fill_wait)
+          pick_oldest(-1, channel, index);
+        if (index >= 0) begin
+          fill_stall = 0;
+          if (channel == 0)
+            channel0.directed_index = index;
+          else
+            channel1.directed_index = index;
+        end else begin
+          fill_stall++;
+        end
+      end
+    end
   end
 
   // ==========================================================
@@ -1513,6 +1615,7 @@ module merge_top_tb;
     drain(1'b0);
     run_stalled();
     run_held();
+    run_lane_sequence();
   endtask
 
   // The case's jobs again, each at an output region of its own
@@ -1551,6 +1654,64 @@ module merge_top_tb;
     channel0.jitter      = 16;
     channel1.jitter      = 16;
     $display("held phase done at cycle %0d", cycle);
+  endtask
+
+  // From a reset, engine SEQUENCE_ENGINE alone runs the multijob case with
+  // a fixed read latency and answers in a set lane order. The order keeps
+  // the head lane of the last read staging bank busy in the other banks,
+  // so that bank fills with its write pointer on its last entry. Each of
+  // the two passes below reaches that state.
+  localparam int SEQUENCE_ENGINE = 2;
+
+  task automatic run_sequence_pass(input int latency, input int pool, input int idle, input int wait_cycles,
+                                   input int lanes [$]);
+    int          first_job;
+    int          index;
+    logic [31:0] status;
+
+    channel0.memory.delete();
+    channel1.memory.delete();
+    first_job = job_count;
+    load_case("multijob");
+    power_up();
+    channel0.latency       = latency;
+    channel1.latency       = latency;
+    channel0.jitter        = 0;
+    channel1.jitter        = 0;
+    channel0.directed_sent = 0;
+    channel1.directed_sent = 0;
+    fill_lanes  = lanes;
+    fill_pool   = pool;
+    fill_idle   = idle;
+    fill_wait   = wait_cycles;
+    fill_stall  = 0;
+    filling     = 1'b0;
+    sequence_on = 1'b1;
+
+    // a job that waits in the dispatcher leaves as results are popped
+    for (int job = first_job; job < job_count; job++) begin
+      while (pending_instance >= 0) begin
+        reg_read(REG_IRQ_STATUS, status);
+        if (status[SEQUENCE_ENGINE])
+          pop_result(SEQUENCE_ENGINE);
+        else
+          wait_reg(16);
+      end
+      index = new_instance(job, 1'b1);
+      submit(index, SEQUENCE_ENGINE);
+    end
+    drain(1'b0);
+    sequence_on = 1'b0;
+  endtask
+
+  task automatic run_lane_sequence();
+    run_sequence_pass(6, 24, 16, 1, '{2, 2, 3, 3, 1, 1, 1, 1, 0, 2, 2, 1});
+    run_sequence_pass(1, 8, 16, 2, '{3, 2, 2, 1, 1, 1, 1, 1, 2, 2, 2, 1});
+    channel0.latency = 96;
+    channel1.latency = 96;
+    channel0.jitter  = 16;
+    channel1.jitter  = 16;
+    $display("lane sequence phase done at cycle %0d", cycle);
   endtask
 
   task automatic test_basic();
