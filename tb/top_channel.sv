@@ -68,6 +68,12 @@ module top_channel #(
   // many cycles after its first, so each request stays open on one beat.
   int hold_second         = 0;
 
+  // With write_closed set, write slots are refused for write_closed
+  // cycles out of every write_closed + write_open, so a writer's queues
+  // fill and drain at a fixed rhythm.
+  int write_closed        = 0;
+  int write_open          = 0;
+
   // Acknowledgements of a held engine pass only while its pass count
   // lasts.
   bit hold_engine [8];
@@ -369,7 +375,8 @@ module top_channel #(
           end
         end else begin
           rd_rsp_valid_d = 1'b0;
-          wr_req_ready_d = !(write_stall_percent > 0 && $urandom_range(99, 0) < write_stall_percent);
+          wr_req_ready_d = !(write_stall_percent > 0 && $urandom_range(99, 0) < write_stall_percent) &&
+                           !(write_closed > 0 && cycle % longint'(write_closed + write_open) < longint'(write_closed));
           if (index >= 0)
             read_turn = 1'b1;
         end
