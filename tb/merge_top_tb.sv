@@ -1810,6 +1810,33 @@ module merge_top_tb;
     channel0.write_stall_percent = 0;
     channel1.write_stall_percent = 0;
     expect_core_idle("after the jobs with writes held back");
+
+    run_crossing();
+  endtask
+
+  // Engine CROSSING_ENGINE alone writes a long virus job while channel 1
+  // refuses writes in stretches. Its lane queue then holds the last beat
+  // of a channel 1 unit with the first beat of the next channel 0 unit
+  // behind it when channel 1 opens again, which must not pass that beat.
+  localparam int CROSSING_ENGINE = 1;
+
+  task automatic run_crossing();
+    int first_job;
+    int index;
+
+    channel0.memory.delete();
+    channel1.memory.delete();
+    first_job = job_count;
+    load_case("top_virus");
+    channel1.write_closed = 12;
+    channel1.write_open   = 7;
+    index = new_instance(first_job + CROSSING_ENGINE, 1'b1);
+    submit(index, CROSSING_ENGINE);
+    drain(1'b0);
+    channel1.write_closed = 0;
+    channel1.write_open   = 0;
+    expect_core_idle("after the crossing phase");
+    $display("crossing phase done at cycle %0d, %0d units", cycle, instance_len(index));
   endtask
 
   task automatic test_busy();
