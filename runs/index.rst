@@ -14,7 +14,9 @@ Merge Engine Cluster: Runs
 Every run that decided something is listed below with its record. Timing
 is setup at the slow corner (SS, 0.63 V, 100 C) with scan flops, 5% derates
 and 25 ps uncertainty. Placement figures use ideal clocks and wires
-estimated from placement. A dash means the stage was not reached.
+estimated from placement. A dash means the stage was not reached. From
+R020 on, the top's WNS sets the scan lockup latches aside, which borrow and
+read 0.0 ps.
 
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
 Run   Level            Stage        WNS, ps   TNS, ns    Hold, ps Overflow  DRC   Area, um2   Record
@@ -43,4 +45,5 @@ R016  both             function     --        --         --       --        --  
 R017  both             sign-off     0.0       0          +1.8     0         0     --          r017_release.rst
 R018  both             gate BIST    --        --         --       --        --    --          r018_bist_gate.rst
 R019  both             sign-off     0.0       0          +1.8     0         0     --          r019_release.rst
+R020  both             sign-off     +8.8      0          +1.8     0         0     --          r020_release.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
