@@ -20,7 +20,7 @@ formats and registers are given in the interface specification (Merge
 Engine Cluster: Interface). Supply and IR drop are given in Merge Engine
 Cluster: Power and IR Drop.
 
-The design is not signed off. In the clean run of release 1.0 (R019) the
+The design is not signed off. In the clean run of release 1.1 (R020) the
 partition passes the sign-off command in full, and the top passes every
 check but one, which stands open on the item of section 11.
 
@@ -307,6 +307,6 @@ Item                 Figure                                                     
 ``merge_top:ir``     the command puts each partition's 187.7 mA at the           a limit of the tool, so the top is
                      partition's centre column, one point on each M6 pin, and    judged on the stand-in
                      reads 5.74% VDD and 6.48% VSS against 1.8% (R015, and
-                     again in R019). The stand-in, with the current along the
-                     pins, reads 1.08% on both rails and passes.
+                     again in R019 and R020). The stand-in, with the current
+                     along the pins, reads 1.08% on both rails and passes.
 ==================== =========================================================== ======================================

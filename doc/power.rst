@@ -19,7 +19,7 @@ Inside a partition the M6 pins feed an M5 mesh and the M1 and M2 rails.
 The supply is signed off on static IR drop, with the power-virus workload,
 at the typical corner (TT, 0.70 V, 25 C) at which the sign-off command
 computes power and drop. The figures are those of the partition's run
-R014 and the top's run R015, which the clean runs R017 and R019 repeat, and of
+R014 and the top's run R015, which the clean runs R017, R019 and R020 repeat, and of
 earlier runs where named. Each figure below names its run.
 
 2 Workload
