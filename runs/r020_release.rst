@@ -355,3 +355,53 @@ engine shift +5,714.5   +22.5      +5,829.4   +8.8
 top func     +8.8       +29.5      +173.8     +15.8
 top shift    +909.4     +17.2      +917.4     +1.8
 ============ ========== ========== ========== ==========
+
+7 Release runs
+==============
+
+``signoff run --release`` applies the release bars, under which an open
+item fails. It ran at both levels on the clean run's build, each with its
+own output folder. The partition's ran at ``-j 5`` from 14:34, once the
+partition's clean run had ended, beside the top's clean run, and ended at
+15:05:
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The top's ran at ``-j 6`` from 15:06, beside the top's clean run, and
+ended at 17:31 with exit status 1:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 8698 s
+           fail drop/VDD: 5.7396 % (at most 1.8), 40.2 mV at u_engine4 (280.368, 119.088)
+           fail drop/VSS: 6.4833 % (at most 1.8), 45.4 mV at u_engine1 (280.368, 358.512)
+   SIGNOFF FAIL merge_top (not signed off): 29 passed; failed: ir; not
+   applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars an open row counts as a failure, so the top's
+release run fails on ``merge_top:ir`` alone, with the figures of the clean
+run. Every other group passed, and both record groups passed.
+
+8 Continuous integration
+========================
+
+A trial of ``.ci/run`` with an empty home, on a fresh clone of commit
+5b65b64 (the release with both later bench phases), at the lowest
+scheduling priority beside the top's release run, passed in 33 minutes.
+Its function groups confirm the mutant counts of section 2 for that
+commit: survivors 4 and 100 at the partition, 2, 27 and 104 at the top.
+A first trial beside both clean runs was stopped at 41 GB of used memory
+and is not counted.
+
+9 Not done
+==========
+
+- No ECO was made, since no point showed a defect of the RTL or the
+  layout, so no ECO configuration or [frozen] table exists.
+- Top mutant 27 has no test in the sign-off bench (section 2).
+- The mutant 109 phase has no committed check that its full-bank state
+  is reached, since that state is visible only inside the design.
+- The engine-port bound check at the top runs only in the own probe.

@@ -18,7 +18,11 @@ of that commit (run R020, runs/r020_release.rst) gave:
 
     SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF OPEN merge_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
-    signoff-checks: PASS
+    layout-checks: PASS
+    run-checks: PASS
+
+The last two lines are the project's own checks (flow/checks.mk), those
+that read only the layouts and those that read the sign-off runs.
 
 The partition is signed off. The top is **not signed off**: every check
 passes except the sign-off command's own IR check, which stands open on
@@ -127,7 +131,7 @@ After the clean run, `signoff run --release` ran at both levels on its
 build (runs/r020_release.rst, section 7):
 
     SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    RELEASE_TOP_LINE
+    SIGNOFF FAIL merge_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The top's release run fails on `merge_top:ir` alone, because the release
 bars allow no open row. Release 1.1 therefore hands over a partition that
