@@ -3,10 +3,6 @@
 #  slack_split.py
 #  Setup slack by endpoint kind from the sign-off reports
 # ==============================================================
-# Reads the endpoint slack table and the path report that the sign-off run
-# leaves for each mode and corner, and prints the worst setup slack of the
-# flops, the partition pins and the output ports with the lockup latches set
-# aside, and the latches' own figures. It judges nothing.
 import argparse
 import re
 import sys
