@@ -138,14 +138,32 @@ def read_slacks(path):
     return header, slacks
 
 
+def chosen_registers(slack_file):
+    """Reference register of each clock in the SDC that a session wrote beside its slack file."""
+    written = Path(str(slack_file) + '.sdc')
+    if not written.is_file():
+        fail('no constraints written by the session at %s' % written)
+    # A clock's port delays without a reference (a clock with no register
+    # on this level, or the damaged SDC of the fault test) read as 'none'
+    return {clock: ' '.join(sorted(pin or 'none' for pin in pins)) for clock, pins in references(written).items()}
+
+
 def command_compare(args):
-    failures, rows = [], []
+    failures, rows, picks = [], [], []
     for project, handoff in zip(args.project, args.handoff):
         head_a, slack_a = read_slacks(project)
         head_b, slack_b = read_slacks(handoff)
         if head_a != head_b:
             failures.append('%s and %s are of different sessions' % (project, handoff))
             continue
+        pins_a, pins_b = chosen_registers(project), chosen_registers(handoff)
+        if set(pins_a) != set(pins_b):
+            failures.append('%s %s %s: port delays on clocks %s with the project SDC, %s with the hand-off SDC'
+                            % (head_a['level'], head_a['mode'], head_a['corner'],
+                               ' '.join(sorted(pins_a)), ' '.join(sorted(pins_b))))
+        for clock in sorted(set(pins_a) & set(pins_b)):
+            if pins_a[clock] != pins_b[clock]:
+                picks.append((head_a['level'], head_a['mode'], head_a['corner'], clock, pins_a[clock], pins_b[clock]))
         keys = set(slack_a) | set(slack_b)
         missing = [key for key in keys if key not in slack_a or key not in slack_b]
         differ = [key for key in keys if key in slack_a and key in slack_b
@@ -167,6 +185,11 @@ def command_compare(args):
                                               'largest gap (ps)'))
     for row in rows:
         print('  %-13s %-6s %-8s %7d %8d %7d %16.2f' % row)
+    # The procedure outside the command may choose another register of the
+    # same arrival; the slack comparison above then shows how far apart
+    for level, mode, corner, clock, pin_a, pin_b in picks:
+        print('  reference of %s %s %s %s: %s with the project SDC, %s with the hand-off SDC'
+              % (level, mode, corner, clock, pin_a, pin_b))
     for text in failures:
         print('  miss: ' + text)
     print('handoff-sdc: %s, %d sessions compared' % ('PASS' if not failures else 'FAIL', len(rows)))
@@ -194,10 +217,12 @@ step = commands.add_parser('compare', help='compare the port slack of session pa
 step.add_argument('--project', nargs='+', required=True)
 step.add_argument('--handoff', nargs='+', required=True)
 # The command's procedure takes the register nearest the mean clock arrival.
-# Outside the command, the router's timer picks a neighbour of that register
-# whose arrival lies within a picosecond of it (0.83 ps apart at most on the
-# final build of release 1.0), so the sign-off run's choice in the hand-off
-# SDC moves port slack by that much.
+# Outside the command, the router's timer can pick another register whose
+# arrival lies within a picosecond of it (0.83 ps apart at most on the final
+# build of release 1.0, 0.67 ps on that of R022), so the sign-off run's choice
+# in the hand-off SDC moves port slack by that much. The sessions time
+# without the removal of common clock path pessimism, which would also
+# credit a path with the clock path it shares with the chosen register.
 step.add_argument('--tolerance', type=float, default=1.0, help='ps')
 step = commands.add_parser('damage', help='drop the reference pins of a hand-off SDC')
 step.add_argument('--sdc', required=True)

@@ -10,16 +10,25 @@ set mode   $::env(MODE)
 load_stage 6_final
 read_spef $::env(SPEF)
 
-# Timed as the sign-off command times, with on-chip variation and so with
-# the common clock path's pessimism removed
+# Timed with on-chip variation, as the sign-off command times, but without
+# the removal of the common clock path's pessimism. The port delays count
+# from a reference register's clock pin, and that removal credits a path
+# with the clock path it shares with that register, so it depends on which
+# register was chosen and not only on its arrival. The procedure that
+# chooses it outside the command measures the arrivals its own way and can
+# take another register of the same arrival than the sign-off run did: on
+# the top of R022 one on the same leaf buffer as the flop of one output
+# port, which gave that port 12.4 ps more credit. Without the removal a
+# port's slack depends on the reference's arrival only, which is what the
+# two SDCs must agree on.
 set_operating_conditions -analysis_type on_chip_variation
+set ::sta_crpr_enabled 0
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# The timer's own copy of the constraints, with every reference resolved
-if {[info exists ::env(WRITE_SDC)] && $::env(WRITE_SDC) ne ""} {
-    write_sdc -digits 6 $::env(WRITE_SDC)
-}
+# The timer's own copy of the constraints, with every reference resolved,
+# from which the comparison reads the register chosen for each clock
+write_sdc -digits 6 $::env(SLACK_OUT).sdc
 
 # --------------------------------------------------------------
 #  Port slack
