@@ -14,9 +14,10 @@ macros per partition, 48 in all), chosen after the first synthesis
 ## Status
 
 Release 1.1 (commit 5e55d9e, run R020) is the last release. Release 1.2
-is not made yet. Its candidate, commit 909d636, went through one `make
-signoff` from a clean checkout (run R022, runs/r022_candidate.rst), which
-gave:
+is not made yet. A clean run of its second candidate, commit d9b9781, is
+under way (R023, see Open below). Its first candidate, commit 909d636,
+went through one `make signoff` from a clean checkout (run R022,
+runs/r022_candidate.rst), which gave:
 
     SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL merge_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
@@ -32,7 +33,7 @@ block (2 of 37,002 endpoints). The top's IR check of the command passes
 now. Commit 095ccd7 adds a delay buffer on each of the six register pins
 at risk in the top's ECO stage, and the command's slack group on that
 rebuilt top passes (hold +10.6 ps, R022, section 4). The full sign-off of
-both levels from a clean checkout and the release runs have not run on it,
+both levels from a clean checkout and the top's release run have not ended on it,
 so the top is **not signed off** at the head of main. The design as a
 whole is therefore not signed off. The sign-off command is the project's
 sign-off, and only SIGNOFF PASS counts.
@@ -97,16 +98,26 @@ section 8), with one later change for a failing test (commit 7b18643).
 
 Open:
 
-- The top's sign-off: the clean run of 909d636 failed on shift-mode hold
-  at FF (-0.8 ps). The ECO of 095ccd7 passes the slack group, but the
-  full sign-off of both levels from a clean checkout and the release runs
-  at both levels have not run on it.
-- Release 1.2 (the supply pin segments, the new top grid and the hold ECO)
-  waits for those runs.
-- `make handoff-sdc` fails on one output port: at the slow corner
-  `ch0_wr_req_data[99]` reads 13.0 ps less slack with the hand-off SDC
-  than with the project's SDC, against a tolerance of 1 ps. The cause has
-  not been read yet.
+- The top's sign-off. The clean run of 909d636 (R022) failed on
+  shift-mode hold at FF (-0.8 ps), which the ECO of 095ccd7 fixes. The
+  clean run of commit d9b9781, which carries that ECO and the changed
+  hand-off SDC check (run R023, runs/r023_release.rst), had passed every
+  group of both levels that had ended when this file was written, the
+  top's slack, drc, lvs and power groups among them; the top's remaining
+  groups and the project's run checks had not ended.
+- Release 1.2 (the supply pin segments, the new top grid and the hold
+  ECO) waits for that run and the top's release run. The partition's
+  release run on that build passed (R023).
+- `make handoff-sdc` failed in R022 on one output port,
+  `ch0_wr_req_data[99]`, 13.0 ps apart. The hand-off SDC was right: the
+  procedure that sets the port budgets chose, outside the command,
+  another register of the same clock arrival (0.67 ps apart) than the
+  sign-off run, on the leaf buffer of that port's flop, and the removal
+  of common clock path pessimism credited the path with that leaf.
+  Commit d9b9781 times the comparison without that removal and lists the
+  differing choices; on R022's build it passes at both levels (largest
+  gap 0.71 ps) and its fault test fails as it must (R023, section 1).
+  It has not yet run on the build of d9b9781.
 
 No row stands in signoff/pending.
 
