@@ -48,5 +48,5 @@ R019  both             sign-off     0.0       0          +1.8     0         0   
 R020  both             sign-off     +8.8      0          +1.8     0         0     --          r020_release.rst
 R021  both             IR trials    --        --         --       --        --    --          r021_pin_segments.rst
 R022  both             sign-off     +32.0     0          -0.8     0         0     --          r022_candidate.rst
-R023  both             sign-off     --        --         --       0         0     --          r023_release.rst
+R023  both             sign-off     +31.7     0          +10.6    0         0     --          r023_release.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================

@@ -96,29 +96,52 @@ The earlier builds were removed, leaving 90 GB free.
 The second clean run, on a fresh clone of d9b9781 with an empty build
 folder, is the one counted:
 
-``make signoff`` on a fresh clone of d9b9781 with an empty build folder,
-started at 02:52. At the time of this record:
+``make signoff`` ran on a fresh clone of d9b9781 with an empty build
+folder, from 02:52:03 to 07:30:46 (279 minutes, beside the release runs),
+exit status 0:
 
 .. code-block:: text
 
    SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    layout-checks: PASS
+   run-checks: PASS
 
-The partition's figures equal R022's: setup +28.5 ps SS, hold +8.8 ps FF,
-cell area 15,104 um2, 90,044 timed endpoints. The layout checks read
-SLVT 7.0% and 13.8%, utilization 63.9% with channels of at most 4.46 um,
-and in flat timing setup +23.6 ps SS and hold +8.8 ps FF between flops,
-the lockup latches borrowing at most 332.3 ps at SS with 9.8 ps left
-(331.2 and 10.9 ps in R022, before the ECO's buffers), and skew across
-the hierarchy of 101.9 ps SS and 99.9 ps FF (limit 120 ps).
+   merge_top figures: bench_min_engine_keys_per_kcycle=997 synth_cells=56541 cell_area_um2=12088
+     wire_length_um=1.2832e+06 power_mw=846.1 setup_slack_ns=0 hold_slack_ns=0.010585 timed_endpoints=75421
+   hold/shift/FF 0.010585 ns, axi_rready to u_reg_block.state[0]$_SDFFE_PP0P_/D
+   drop/VDD: 0.737 % (at most 1.8), 5.16 mV at input156 (2.43, 264.33)
+   drop/VSS: 0.68014 % (at most 1.8), 4.76 mV at clkbuf_leaf_569_clk (10.989, 291.6)
 
-The top's groups that had ended all passed: lock, size, structure,
-design, bench, equiv, coverage, rtl, placement, gatesim, grid, mutants,
-macros, electrical, parasitics, slack (36 of 36 items), corners,
-crossings, drc (3 of 3), exceptions, clocks, constrained, sdc, lvs and
-power. The ir group, the rest of the top's run and the project's run
-checks (hand-off, ``ir-clock``, ``ir-division``, ``handoff-sdc``) had not
-ended.
+This is the first clean run in which every level gives SIGNOFF PASS and
+the project's checks pass. The partition's figures equal R022's: setup
++28.5 ps SS, hold +8.8 ps FF, cell area 15,104 um2, 90,044 timed
+endpoints. The layout checks read SLVT 7.0% and 13.8%, utilization 63.9%
+with channels of at most 4.46 um, and in flat timing setup +23.6 ps SS
+and hold +8.8 ps FF between flops, the lockup latches borrowing at most
+332.3 ps at SS with 9.8 ps left (331.2 and 10.9 ps in R022, before the
+ECO's buffers), and skew across the hierarchy of 101.9 ps SS and 99.9 ps
+FF (limit 120 ps).
+
+The top's timing by endpoint kind (``flow/slack_split.py``):
+
+.. code-block:: text
+
+   mode   corner      flops partition pins output ports  latches  most borrow
+   func   SS           31.7           42.8        115.5      0.0        324.3
+   func   TT          135.3          268.0        206.8      0.0        134.0
+   func   FF          187.3          387.6        234.6      0.0         29.1
+   shift  SS         5561.2         4760.1        893.3   4318.7          0.0
+   shift  FF         5742.5         4865.3        901.5   4613.9          0.0
+
+The run checks: the IR stand-in on each partition's current map read
+1.134% VDD and 1.226% VSS at the partition pins and 0.737% and 0.708% at
+the top's clock cells (limit 1.3%), as in R022; on the command's voltage
+files the clock cells read 0.710% and 0.680%. The map's highest bin is
+140 to 160 um, 2.61 times the mean of 7.383 mW. ``handoff-sdc`` passed,
+12 sessions, with largest gaps of 0.12 to 0.34 ps at the partition and
+0.40 to 0.99 ps at the top; the top's func and shift modes at the slow
+corner came within 0.01 ps of the 1 ps tolerance.
 
 3 Release runs
 ==============
@@ -136,8 +159,10 @@ ended.
   second (03:17, beside the clean run's top and the partition's release
   run) were killed for memory, the second with 17.8 GB resident; used
   memory reached 45.8 GB of 48 GB. The third start, at 04:31 with
-  ``-j 4`` and only the clean run beside it, had not ended at the time
-  of this record.
+  ``-j 4`` and only the clean run beside it, had passed every group that
+  had ended by 07:30 (slack, corners, sdc, constrained among them) and
+  had not ended at the time of this record: its ir group, the longest,
+  took 13,754 s in the clean run.
 
 At most two sign-off runs of the top's size fit in this machine's memory
 at once, and none beside the flat timing of the layout checks.
@@ -145,7 +170,10 @@ at once, and none beside the flat timing of the layout checks.
 4 Not done
 ==========
 
-- The top's ir group and the run checks of the clean run, and the top's
-  release run, had not ended; release 1.2 is not named.
-- ``make handoff-sdc`` with the changed comparison has run on R022's
-  build, not yet on this one.
+- The top's release run had not ended, so release 1.2 is not named.
+- The hand-off SDC comparison's 1 ps tolerance was met at the top's slow
+  corner with 0.01 ps to spare (0.99 ps). The tolerance rests on the
+  observed spread between the two choices of reference register (0.83,
+  0.67 and now up to 0.99 ps); it is not derived.
+- The stand-in leaves out the partition's mesh below its pins, so it
+  reads high (R021, section 7).

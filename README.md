@@ -13,34 +13,33 @@ macros per partition, 48 in all), chosen after the first synthesis
 
 ## Status
 
-Release 1.1 (commit 5e55d9e, run R020) is the last release. Release 1.2
-is not made yet. A clean run of its second candidate, commit d9b9781, is
-under way (R023, see Open below). Its first candidate, commit 909d636,
-went through one `make signoff` from a clean checkout (run R022,
-runs/r022_candidate.rst), which gave:
+Release 1.1 (commit 5e55d9e, run R020) is the last release. Commit
+d9b9781 is the candidate of release 1.2, and one `make signoff` of it from
+a clean checkout (run R023, runs/r023_release.rst) gave:
 
     SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL merge_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS merge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     layout-checks: PASS
-    run-checks: FAIL: handoff-sdc
+    run-checks: PASS
 
 The last two lines are the project's own checks (flow/checks.mk), those
-that read only the layouts and those that read the sign-off runs.
+that read only the layouts and those that read the sign-off runs. The
+design is therefore signed off at commit d9b9781: both levels give SIGNOFF
+PASS in one clean run and the project's checks pass. The sign-off command
+is the project's sign-off, and only SIGNOFF PASS counts.
 
-The partition is signed off. The top failed on one item: hold in the
-shift mode at FF, -0.8 ps on the path from `axi_rready` into the register
-block (2 of 37,002 endpoints). The top's IR check of the command passes
-now. Commit 095ccd7 adds a delay buffer on each of the six register pins
-at risk in the top's ECO stage, and the command's slack group on that
-rebuilt top passes (hold +10.6 ps, R022, section 4). The full sign-off of
-both levels from a clean checkout and the top's release run have not ended on it,
-so the top is **not signed off** at the head of main. The design as a
-whole is therefore not signed off. The sign-off command is the project's
-sign-off, and only SIGNOFF PASS counts.
+Release 1.2 is not named yet: `signoff run --release` passed at the
+partition on that build, and the top's release run had not ended when this
+file was written (R023, section 3).
 
-Every figure below comes from the build of commit 909d636 in R022 unless
-another run is named. The top rebuilt with the hold ECO of 095ccd7 was
-judged on the slack group alone (R022, section 4).
+The clean run before it, of commit 909d636 (R022), failed the top on
+shift-mode hold at FF (-0.8 ps, `axi_rready` into the register block),
+which the top's ECO stage now mends with a delay buffer on each of six
+register pins (+10.6 ps in R023).
+
+Figures below marked R023 come from the clean run of d9b9781; those
+marked R022 come from the build of 909d636, whose partition is the same
+and whose top differs only by the six ECO buffers.
 
 ### Targets against measured results
 
@@ -49,8 +48,8 @@ The specification's targets are given in doc/plan.rst.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 714 ps | setup +28.5 ps SS, hold +8.8 ps FF, both modes, SS, TT and FF | R022 |
-| Core clock at SS, top | 714 ps | setup +32.0 ps SS over flops, +42.8 ps at partition pins, +114.9 ps at output ports (+135.6 TT, +187.0 FF); lockup latches 0.0 ps, borrowing at most 323.3 ps; hold -0.8 ps FF in the shift mode, +10.6 ps after the ECO of 095ccd7 (slack group only) | R022 |
-| Timing across the hierarchy | 714 ps, flat | between flops: setup +23.6 ps SS, hold +8.8 ps FF; lockup latches borrow at most 331.2 ps, 10.9 ps before they close | own check, R022 |
+| Core clock at SS, top | 714 ps | setup +31.7 ps SS over flops, +42.8 ps at partition pins, +115.5 ps at output ports (+135.3 TT, +187.3 FF); lockup latches 0.0 ps, borrowing at most 324.3 ps; hold +10.6 ps FF (shift mode) | R023 |
+| Timing across the hierarchy | 714 ps, flat | between flops: setup +23.6 ps SS, hold +8.8 ps FF; lockup latches borrow at most 332.3 ps, 9.8 ps before they close | own check, R023 |
 | Uncertainty | 25 ps setup, 8 ps hold | in both levels' SDC | R022 (sdc group) |
 | Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained`, R022 |
 | Rate, one lane winning | 995 keys per 1,000 cycles | 996 | testbench `one_lane`, R020 |
@@ -59,13 +58,13 @@ The specification's targets are given in doc/plan.rst.
 | Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check, R022 |
 | SLVT share | at most 28% of cells | 7.0% partition, 13.8% top | own check, R022 |
 | Skew in a partition | 60 ps | 26.1 ps SS, 16.7 ps FF | own check, R022 |
-| Skew across the hierarchy | 120 ps | 102.4 ps SS, 99.9 ps FF | own check, R022 |
+| Skew across the hierarchy | 120 ps | 101.9 ps SS, 99.9 ps FF | own check, R023 |
 | Static IR drop, partition share | 0.6% per rail | 0.323% VDD, 0.420% VSS | R022 |
-| Static IR drop, top share | 1.8% per rail | command 0.737% VDD, 0.680% VSS; own stand-in with each partition's current map 1.134% VDD, 1.226% VSS, which decides | R022 |
+| Static IR drop, top share | 1.8% per rail | command 0.737% VDD, 0.680% VSS; own stand-in with each partition's current map 1.134% VDD, 1.226% VSS, which decides | R023 |
 | IR drop at clock cells, partition | 0.3% | 0.222% VDD, 0.204% VSS | own check, R022 |
-| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.134% VDD, 1.226% VSS; clock cells 0.737% VDD, 0.708% VSS | own stand-in, R022 |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R022 |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels | R022 |
+| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.134% VDD, 1.226% VSS; clock cells 0.737% VDD, 0.708% VSS | own stand-in, R023 |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R023 |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels | R023 |
 | Outline | partition at most 26,912 um2, top at most 222,900 um2 | 26,911 um2, 222,896 um2 | R022 (goals) |
 | Partition cells | 47,000 estimate | 87,051 synthesized | R022 |
 | Top cells (own logic) | 32,000 estimate | 56,541 synthesized | R022 |
@@ -93,31 +92,23 @@ runs/r018_bist_gate.rst), the floorplan check, flat timing and skew across
 the hierarchy, clock-cell IR at both levels, the one-lane rate, the plain
 hand-off SDCs and their check, the partitions' supply pins in segments and
 the top's IR with each partition's current where it draws it (R021),
-the partition's full sign-off, and the top's IR check of the sign-off command. RTL freeze is declared at commit fc8e158 (doc/plan.rst,
+the full sign-off of both levels in one clean run (R023), and the top's IR check of the sign-off command. RTL freeze is declared at commit fc8e158 (doc/plan.rst,
 section 8), with one later change for a failing test (commit 7b18643).
 
 Open:
 
-- The top's sign-off. The clean run of 909d636 (R022) failed on
-  shift-mode hold at FF (-0.8 ps), which the ECO of 095ccd7 fixes. The
-  clean run of commit d9b9781, which carries that ECO and the changed
-  hand-off SDC check (run R023, runs/r023_release.rst), had passed every
-  group of both levels that had ended when this file was written, the
-  top's slack, drc, lvs and power groups among them; the top's remaining
-  groups and the project's run checks had not ended.
 - Release 1.2 (the supply pin segments, the new top grid and the hold
-  ECO) waits for that run and the top's release run. The partition's
-  release run on that build passed (R023).
-- `make handoff-sdc` failed in R022 on one output port,
-  `ch0_wr_req_data[99]`, 13.0 ps apart. The hand-off SDC was right: the
-  procedure that sets the port budgets chose, outside the command,
-  another register of the same clock arrival (0.67 ps apart) than the
-  sign-off run, on the leaf buffer of that port's flop, and the removal
-  of common clock path pessimism credited the path with that leaf.
-  Commit d9b9781 times the comparison without that removal and lists the
-  differing choices; on R022's build it passes at both levels (largest
-  gap 0.71 ps) and its fault test fails as it must (R023, section 1).
-  It has not yet run on the build of d9b9781.
+  ECO): the top's release run on the build of R023 had not ended.
+- `make handoff-sdc` passes with 0.01 ps to spare at the top's slow
+  corner (0.99 ps against 1 ps, R023). The check compares the port slack
+  of the project's SDC, whose reference register the procedure chooses
+  outside the command, with the hand-off SDC, which carries the sign-off
+  run's choice. The two choices differ in every session; the tolerance
+  rests on their observed spread, and is not derived. In R022 the check
+  failed by 13.0 ps on `ch0_wr_req_data[99]`, since the removal of common
+  clock path pessimism credited that port with a leaf buffer shared with
+  one choice; since commit d9b9781 the comparison times without that
+  removal (R023, section 1).
 
 No row stands in signoff/pending.
 
@@ -163,9 +154,10 @@ on the command's IR row of that time. The release runs gave:
     SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL merge_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
-On the candidate of release 1.2 (R022), `signoff run --release` passed at
-the partition; the top's release run was killed for memory twice and then
-stopped once the clean run had failed on hold.
+On the candidate of release 1.2, commit d9b9781 (R023), `signoff run
+--release` passed at the partition; the top's first two release starts
+were killed for memory beside other sign-off runs, and the third had not
+ended when this file was written.
 
 Changes since release 1.1, on main. The RTL is unchanged; the partition's
 pins and the top's grid changed, and both levels were built again.
@@ -189,6 +181,9 @@ pins and the top's grid changed, and both levels were built again.
 
 - The top's ECO stage adds a delay buffer before each of six register
   pins whose shift-mode hold the flow does not time (commit 095ccd7).
+- The hand-off SDC check times its port sessions without the removal of
+  common clock path pessimism and lists the reference registers that
+  differ between its two sessions (commit d9b9781).
 
 These views are handed over, built by `make handoff` into
 `build/handoff/LEVEL/` with a manifest of their SHA-256 sums, kinds and
