@@ -167,7 +167,15 @@ corner came within 0.01 ps of the 1 ps tolerance.
 At most two sign-off runs of the top's size fit in this machine's memory
 at once, and none beside the flat timing of the layout checks.
 
-4 Not done
+4 Continuous integration
+========================
+
+A trial of ``.ci/run`` with an empty home, on a fresh clone of commit
+0abb8a7 (d9b9781 with records only), passed in 45 minutes (exit status
+0), at the lowest scheduling priority beside the clean run's last groups
+and the top's release run.
+
+5 Not done
 ==========
 
 - The top's release run had not ended, so release 1.2 is not named.
