@@ -20,7 +20,8 @@ module engine_control (
   input  logic        result_taken,
 
   input  logic        bist_start,
-  input  logic        bist_busy,
+  input  logic        bist_start_busy,
+  input  logic        bist_held,
   output logic        bist_go,
 
   output logic        ctl_busy
@@ -31,8 +32,10 @@ module engine_control (
   // ------------------------------------------------------------
   logic test_active;
 
-  assign bist_go     = bist_start & !ctl_busy & !bist_busy;
-  assign test_active = bist_go | bist_busy;
+  // A pulse is judged on the busy outputs of its own cycle, registered
+  // beside it at the pin, since either may fall in the cycle after.
+  assign bist_go     = bist_start & !bist_start_busy;
+  assign test_active = bist_go | bist_held;
 
   // ------------------------------------------------------------
   // Descriptor slice

@@ -66,6 +66,7 @@ module merge_engine #(
   logic [2:0]        reset_stage_n;
   logic              reset_encoder_n;
   logic              bist_start_q;
+  logic              bist_start_busy;
 
   always_ff @(posedge clk) begin
     reset_pipe <= {reset_pipe[0], rst_n};
@@ -87,9 +88,11 @@ module merge_engine #(
 
   always_ff @(posedge clk) begin
     if (!reset_control_n) begin
-      bist_start_q <= 1'b0;
+      bist_start_q    <= 1'b0;
+      bist_start_busy <= 1'b0;
     end else begin
-      bist_start_q <= bist_start;
+      bist_start_q    <= bist_start;
+      bist_start_busy <= ctl_busy | bist_busy;
     end
   end
 
@@ -100,6 +103,7 @@ module merge_engine #(
   // Self-test
   // ============================================================
   logic              bist_go;
+  logic              bist_held;
   logic              bist_en;
   logic              bist_wen;
   logic              bist_ren;
@@ -122,6 +126,7 @@ module merge_engine #(
     .bist_data   (bist_data),
     .bist_expect (bist_expect),
     .busy        (bist_busy),
+    .held        (bist_held),
     .done        (bist_done),
     .pass        (bist_pass),
     .fail_macro  (bist_fail_macro)
@@ -176,7 +181,8 @@ module merge_engine #(
     .fetch_desc_data  (fetch_desc_data),
     .result_taken     (ctl_done_valid & ctl_done_ready),
     .bist_start       (bist_start_q),
-    .bist_busy        (bist_busy),
+    .bist_start_busy  (bist_start_busy),
+    .bist_held        (bist_held),
     .bist_go          (bist_go),
     .ctl_busy         (ctl_busy)
   );

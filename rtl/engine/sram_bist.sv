@@ -20,6 +20,7 @@ module sram_bist #(
   output logic              bist_expect,
 
   output logic              busy,
+  output logic              held,
   output logic              done,
   output logic              pass,
   output logic [3:0]        fail_macro
@@ -118,6 +119,21 @@ module sram_bist #(
       bist_ren <= step_read;
     end
   end
+
+  // The wrappers take the bus through one more register stage, so the macros
+  // stay with the test until two cycles after busy falls. Functional logic
+  // waits on held, not on busy, to avoid an access that the test port drops.
+  logic bus_copied;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_copied <= 1'b0;
+    end else begin
+      bus_copied <= bist_en;
+    end
+  end
+
+  assign held = bist_en | bus_copied;
 
   always_ff @(posedge clk) begin
     bist_addr   <= address;

@@ -13,7 +13,7 @@ module request_bridge #(
   output logic [REQUESTS-1:0] pulse
 );
 
-  logic                seen_reset;
+  logic                settle;
   logic                armed;
   logic                reset_core;
   logic [REQUESTS-1:0] toggle_core;
@@ -26,27 +26,25 @@ module request_bridge #(
     toggle_core <= toggle;
   end
 
-  // The register block state is random at power-up and after rst_n alone, so
-  // requests are masked until the core has seen axi_aresetn low and then high.
+  // Until the first register clock edge after rst_n reaches these flops, the
+  // register block shows its state from before the reset, which is random
+  // at power-up. Nothing there can change in those cycles, so the requests
+  // are masked in them. From then on the register block's own registered
+  // reset masks them, and at power-up axi_aresetn is still low at that edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seen_reset <= 1'b0;
-      armed      <= 1'b0;
+      settle <= 1'b0;
+      armed  <= 1'b0;
     end else begin
-      if (!reset_core) begin
-        seen_reset <= 1'b1;
-      end
-      armed <= seen_reset && reset_core;
+      settle <= 1'b1;
+      armed  <= settle;
     end
   end
 
-  // edge detect, tracking every toggle while masked
+  // The edge detector follows the toggles through every reset, so a toggle
+  // that a core reset leaves at 1 does not look new after it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      toggle_seen <= '0;
-    end else begin
-      toggle_seen <= toggle_core;
-    end
+    toggle_seen <= toggle_core;
   end
 
   assign pulse = (armed && reset_core) ? (toggle_core ^ toggle_seen) : '0;
