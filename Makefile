@@ -329,10 +329,12 @@ ci-function:
 # verdict on the same GDS, so the top's run starts only once the partition's
 # run has ended. The checks that read only the layouts run beside the
 # partition's run, and the IR check that reads both runs comes last.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
 SIGNOFF_JOBS_merge_engine ?= 10
 SIGNOFF_JOBS_merge_top    ?= 8
+SIGNOFF_FLAGS             ?=
 
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --out $(SIGNOFF_OUT)/$(1) \
+signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$(1)) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; status_$(1)=$$?; echo "== $(1)"; tail -n 40 $(SIGNOFF_OUT)/$(1).log
 
 signoff: route gds check equiv scan-sim xprop

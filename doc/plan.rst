@@ -362,4 +362,12 @@ Commit   Change                                       Reason
 ======== ============================================ ==========================================
 7b18643  Earlier refill request, in-order staging     Testbench run ``one_lane`` gave 980 keys
          drain, header words read first               per 1,000 cycles against 995
+6384141  Self-test start judged on the busy flags of  A descriptor beat taken in the cycle after
+         the pulse's cycle, descriptor path held      a start was lost, and a pulse in the last
+         until the wrappers leave the self-test bus   cycle of ``bist_busy`` or ``ctl_busy``
+                                                      started a self-test (partition runs
+                                                      ``bist_desc``, ``bist_busy_start``)
+6384141  Register requests masked on the register     After ``rst_n`` alone every register
+         block's registered reset alone, toggles      request was ignored until ``axi_aresetn``
+         followed through a core reset                (top run ``rst_core``)
 ======== ============================================ ==========================================
