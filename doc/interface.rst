@@ -73,7 +73,8 @@ and ends the run at its last block as usual.
 The encoder sets ``m`` to the smallest delta of the block and each width to
 the bit length of the largest stored field of its miniblock, 0 when every
 field of the miniblock is 0. Its output is therefore fully determined by the
-keys.
+keys. The decoder needs neither: any ``m`` and any widths that hold every
+field decode correctly.
 
 The run ends with the block whose last flag is set. The encoder writes
 zeros after it up to the next 64-byte boundary, and a run always starts on a
@@ -95,7 +96,8 @@ Bits   Content
 
 The output descriptor of a job has the same layout. Bits 33:0 hold the
 start of the output run, bits 34 to 38 are zero, and bits 45:39 hold the
-job tag.
+job tag. The result carries the output descriptor's tag. The tag of a run
+descriptor is ignored.
 
 2.3 Job
 -------
@@ -125,7 +127,8 @@ reads for a job may begin while the previous job is still being merged, but
 no key of a job is merged before every key of the previous job.
 
 An engine may read up to 1 KB past the padded end of each input run.
-Software must place every run so that these reads are harmless.
+Software must place every run so that these reads are harmless. These reads
+may be issued after the job's result, until the lane starts its next run.
 
 3 Partition ``merge_engine``
 ============================
@@ -187,12 +190,18 @@ the queue of the lane that it names has room, and an output descriptor when
 the output queue has room. The port also holds up to two beats in a
 register stage at the pin, so ``desc_ready`` can stay high for up to two
 beats after the queue that the next beat needs has filled. Those beats wait
-at the pin, in order, until their queue has room, and ``desc_ready`` is low
-while the pin stage is full. A lane's entry is freed when the lane starts that run, and an output entry
-when the encoder takes the job's output start, which happens when the job's
-first merged key or its end reaches the encoder. The output descriptor
-closes the job. The dispatcher never sends an engine more than
-``JOB_DEPTH`` jobs that have not reported their result.
+at the pin, in order, until their queue has room. A lane's entry is freed
+when the lane starts that run, and an output entry when the encoder takes
+the job's output start, which happens when the job's first merged key or its
+end reaches the encoder. The output descriptor closes the job.
+
+``desc_ready`` is low only while the pin stage holds two beats, while the
+self-test holds the memories (section 3.6), and in reset.
+
+The dispatcher never sends an engine more than ``JOB_DEPTH`` jobs that have
+not reported their result. A job has reported its result in the cycle in
+which ``ctl_done_valid`` and ``ctl_done_ready`` are both high, and the next
+job's first beat may come in that cycle.
 
 3.3 Read port
 -------------
@@ -214,7 +223,8 @@ issues a request only while at most 30 beats are counted, so at most 32
 beats are in flight. It stages up to 32 beats, so ``rd_rsp_ready`` is high
 in every cycle outside reset, and a channel is never held by the engine. It
 issues at most one request every two cycles, which matches the two beats of
-each answer.
+each answer. After ``rd_req_ready`` has been low, up to three requests may
+follow in consecutive cycles.
 
 A request is open at the port from the cycle in which it is taken until its
 second beat is taken. Each open request holds at least one counted beat.
@@ -252,31 +262,48 @@ per cycle.
 The output run is written as 64-byte units in address order, two beats a
 unit with ``wr_req_last`` on the second. The engine never interleaves the
 beats of two units. It counts one acknowledgement for each unit written, in
-any order, and ``wr_rsp_ready`` is high in every cycle outside reset.
+any order, and ``wr_rsp_ready`` is high in every cycle outside reset. A
+job's first unit is written only after every unit of the previous job has
+been acknowledged.
 
 3.5 Results and status
 ----------------------
 
 When a job has written its last unit and received all its acknowledgements,
 the engine presents its result on ``ctl_done_*`` until ``ctl_done_ready``.
-The engine goes on with its next job while a result waits, and holds no
-more than one result. ``ctl_busy`` is high from the first descriptor beat of
-a job until the last job held has reported its result.
+With no earlier result waiting, the result is presented four cycles after
+the job's last acknowledgement is taken. The engine goes on with its next
+job while a result waits, and holds up to three results that have not been
+taken. ``ctl_busy`` rises in the cycle after a job's first beat is taken and
+falls in the cycle after the last result is taken.
 
 3.6 Self-test
 -------------
 
-A ``bist_start`` pulse while ``ctl_busy`` is low starts a march C- over all
-``4 + FAN_IN`` SRAMs. A pulse while ``ctl_busy`` or ``bist_busy`` is high is
-ignored. The march is
+A ``bist_start`` pulse starts a march C- over all ``4 + FAN_IN`` SRAMs.
+The pulse is judged on ``ctl_busy`` and ``bist_busy`` as the port shows them
+in the cycle of the pulse, and a pulse while either is high there is
+ignored. A pulse in the cycle after a pulse that started the test starts no
+second test. A descriptor beat taken in the cycle of the pulse or the next
+waits for the self-test. The march is
 
   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 over every word of every macro, with all data bits at the value shown. Each
-macro is compared on every read. ``bist_done`` pulses at the end, with
-``bist_pass`` and ``bist_fail_macro`` valid from that cycle until the next
-start. While the test runs, ``desc_ready`` is low and the memories' contents
-are lost. The macros are numbered as the table below lists.
+macro is compared on every read. The controller steps through 128
+addresses in every element, one cycle for each access, so the march takes
+1,280 cycles.
+
+For a pulse in cycle P, the march runs from cycle P+2 and is followed by six
+cycles in which the last reads are compared, so ``bist_busy`` is high from
+cycle P+2 and ``bist_done`` pulses in cycle P+1288, 1,288 cycles after the
+pulse. ``bist_busy`` is low from that cycle, and ``bist_pass`` and
+``bist_fail_macro`` are valid from it until the next start. The macro
+wrappers take the self-test bus through one more register stage and leave
+it two cycles after ``bist_busy`` falls, and the descriptor path waits for
+that. ``desc_ready`` is therefore low from cycle P+2 until cycle P+1291,
+three cycles after ``bist_done``, when the test releases it. The memories'
+contents are lost. The macros are numbered as the table below lists.
 
 ============================ ============================================
 Index                        Macro
@@ -297,10 +324,12 @@ four cycles after it is first sampled high. From the fourth cycle after
 ``rst_n`` is sampled low until it ends, every valid and ready output is low,
 no transfer is taken on any port, and every queue, counter and state machine
 returns to idle. Jobs, staged beats and results held at the time are lost,
-and the memories' contents are undefined. A transfer offered in the first
-cycle after ``rst_n`` is sampled high is held by its sender as usual and
-taken when the ready rises, which is at most four cycles later. Outstanding reads and writes of the memory system
-must be reset with the engine, as the channel controllers are at the top.
+and the memories' contents are undefined. A reset sets ``bist_pass`` to 0
+and ``bist_fail_macro`` to 15. A transfer offered in the first cycle after
+``rst_n`` is sampled high is held by its sender as usual and taken when the
+ready rises, which is at most four cycles later. Outstanding reads and
+writes of the memory system must be reset with the engine, as the channel
+controllers are at the top.
 
 4 Top ``merge_top``
 ===================
