@@ -159,16 +159,18 @@ All resets are synchronous and active low. The table below gives each
 reset's minimum length, and the interface specification gives the full
 behaviour in the section named.
 
-================ =========================== ===================================== =========
+================ =========================== ===================================== ==========
 Reset            Resets                      Minimum low                           Section
-================ =========================== ===================================== =========
+================ =========================== ===================================== ==========
 ``rst_n``        a partition                 16 cycles of ``clk``                  3.7
-``rst_n``        the top's core domain and   16 cycles of ``clk``                  4.10
-                 all six engines
+``rst_n``        the top's core domain and   16 cycles of ``clk``                  4.7, 4.10
+                 all six engines, while
+                 ``clk_reg`` stops and
+                 ``axi_irq`` keeps its value
 ``axi_aresetn``  the register block          8 cycles of ``clk_reg`` while it      4.10
                                              runs, counted after ``rst_n`` is
                                              released when both are low
-================ =========================== ===================================== =========
+================ =========================== ===================================== ==========
 
 At power-up both resets are asserted, ``rst_n`` is released first and
 ``axi_aresetn`` follows. The channel controllers must be reset with

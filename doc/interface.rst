@@ -438,8 +438,9 @@ between the channels while both have beats for that engine. A channel's
 response is held back only while the queue of the engine that it addresses
 is full, and each such queue drains at one beat a cycle at least every
 second cycle, so no engine holds a channel for longer than its own beats
-in flight allow (32 beats). The same rules apply to write
-acknowledgements.
+in flight allow (32 beats). The same rules apply to write acknowledgements,
+so a channel's response or acknowledgement waits at most 64 cycles for its
+ready.
 
 A read request and its answer never pass between engines. The crossbar adds
 at most 8 cycles to a read's latency in each direction when no port is
@@ -493,6 +494,11 @@ needs only that lane written again. The lane field of each run descriptor
 is ``i`` and its tag is ``JOB_TAG``. The fields read back as written, with
 unused bits 0.
 
+After ``rst_n``, ``STATUS[7:4]`` and ``BIST(e)`` read 0, and ``RES_TAG(e)``
+to ``RES_KEYS_HI(e)`` read 0 while engine ``e`` holds no result.
+``BIST(e)[1]`` is set when the self-test ends and cleared when the next
+start is taken, and clearing ``IRQ_STATUS[8+e]`` leaves it.
+
 4.5 Jobs and results
 --------------------
 
@@ -532,17 +538,27 @@ and ``IRQ_STATUS[8+e]`` is set.
 -------------
 
 ``axi_irq`` is high while any bit of ``IRQ_STATUS`` is high with its bit of
-``IRQ_ENABLE`` set. It comes from a register on ``clk_reg``.
+``IRQ_ENABLE`` set. It comes from a register on ``clk_reg`` that only the
+register block's reset clears. While ``rst_n`` is low, ``clk_reg`` is
+stopped and ``axi_irq`` keeps its value. It follows ``IRQ_STATUS`` and
+``IRQ_ENABLE`` again from the first ``clk_reg`` edge after the release.
 
 4.8 Order of accesses
 ---------------------
 
-The register block serves one AXI4-Lite transfer at a time. When a read
-and a write are both waiting in one cycle, the write is served first, so a
-read of the same register returns the value written. Write addresses and
-data may arrive in either order or together. ``axi_awready`` and
-``axi_wready`` rise together once both are valid. A write response or read
-data waits for ``axi_bready`` or ``axi_rready`` as long as needed.
+The register block serves one AXI4-Lite transfer at a time. It picks its
+next transfer from the valids of the previous cycle: a write once its
+address and data are both valid, otherwise a read. A read and a write that
+become valid in the same cycle are served write first, so a read of the same
+register returns the value written. A read that becomes valid earlier is
+served first if the block is idle at that time. Write addresses and data may
+arrive in either order or together. ``axi_awready`` and ``axi_wready`` rise
+together once both are valid. A write response or read data waits for
+``axi_bready`` or ``axi_rready`` as long as needed.
+
+A read taken after a write's response shows that write's effect on every
+register. It returns the core state of a cycle after its address is taken
+and before ``axi_rvalid`` rises.
 
 4.9 Clocks
 ----------
@@ -550,9 +566,9 @@ data waits for ``axi_bready`` or ``axi_rready`` as long as needed.
 ``clk_reg`` is ``clk`` divided by two through a clock gate whose enable
 toggles every core cycle. It is high for the first half of every second core
 cycle. ``clk_reg_out`` forwards it, and the AXI4-Lite master and its budgets
-count from that pin. ``clk_reg`` rises together with ``clk`` on the second
-core edge after ``rst_n`` is sampled high, and on every second edge after
-that.
+count from that pin. ``clk_reg`` has no rising edge after the core edge that
+samples ``rst_n`` low. It rises together with ``clk`` on the second core
+edge after ``rst_n`` is sampled high, and on every second edge after that.
 
 In shift mode ``scan_en`` is high and the clock gate passes every edge of
 ``clk``, so the register domain shifts at the scan clock.
@@ -565,9 +581,16 @@ must be held low for at least 16 cycles of ``clk``. It holds the divider, so
 ``clk_reg`` and ``clk_reg_out`` stay low while it is low. The register block
 and the AXI4-Lite master therefore stop together and resume together, and an
 AXI4-Lite transfer in progress completes after the release as if nothing had
-happened. ``rst_n`` does not reset the register block. Everything listed as
-core state below is cleared: pending job, outstanding counts, results,
-self-test results and interrupt flags.
+happened. ``rst_n`` does not reset the register block. From the sixth cycle
+after ``rst_n`` is sampled low until it ends, every valid and ready output
+of the channel ports is low.
+
+The core state is held in core-domain registers that only ``rst_n`` resets:
+the pending job, the outstanding counts, the result entries, the self-test
+results and the interrupt flags of ``IRQ_STATUS``. ``rst_n`` clears them,
+and ``axi_irq`` shows the cleared flags from the first ``clk_reg`` edge
+after the release (section 4.7). A completion or self-test result that
+arrives during ``axi_aresetn`` is kept and read after it.
 
 ``axi_aresetn`` resets the register block alone, and must be held low for
 at least 8 cycles of ``clk_reg`` while ``clk_reg`` runs. When both resets
@@ -576,21 +599,21 @@ released. Power-up follows that rule. While ``axi_aresetn`` is low,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low, ``axi_irq`` is low, and the job registers and
 ``IRQ_ENABLE`` return to 0. The engines, the dispatcher and the core state
-go on. An access offered in the first ``clk_reg``
-cycle after ``axi_aresetn`` is sampled high is served as usual.
+go on. An access offered in the first ``clk_reg`` cycle after
+``axi_aresetn`` is sampled high is served as usual.
 
 The core ignores every request from the register block (submission, result
-pop, self-test start, interrupt clear) from the release of ``rst_n`` until
-it has seen the register block in reset and then out of it, and again from
-the cycle in which it sees ``axi_aresetn`` low until it sees it high. A
-request whose write response was sent before ``axi_aresetn`` fell is always
-taken. The register block's own state at power-up therefore never reaches
-the core.
-
-The core state is held in core-domain registers that only ``rst_n`` resets:
-the pending job, the outstanding counts, the result entries, the self-test
-results and the interrupt flags. A completion or self-test result that
-arrives during ``axi_aresetn`` is kept and read after it.
+pop, self-test start, interrupt clear) from the cycle in which it sees
+``axi_aresetn`` low until it sees it high. At power-up ``axi_aresetn`` is
+still low when ``rst_n`` ends, so the register block's state at power-up
+never reaches the core. After ``rst_n`` alone the register block has kept
+its state, and its requests are taken from the release. A write whose
+address and data were taken before ``axi_aresetn`` is sampled low is carried
+out, since its response and its request leave the register block in the
+next cycle. Because ``rst_n`` clears every core-domain register that holds
+the effect of a request, a request whose transfer ended in the last cycles
+before ``rst_n`` was sampled low is lost with the core state, although its
+write response was OKAY.
 
 4.11 Test
 ---------
