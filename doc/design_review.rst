@@ -1,7 +1,7 @@
 ..
    ============================================================
    design_review.rst
-   Faults found in the plan and their fixes
+   Faults found in the plan and the RTL, and their fixes
    ============================================================
 
 =====================================
@@ -13,8 +13,9 @@ Merge Engine Cluster: Design Review
 
 The plan was reviewed before design work by reviewers who had no part in
 it and worked concrete cases through it. A second reading of the plan added
-the cases S1 to S4. The table below gives each fault that was shown, its
-severity, the fix, and the test or run that covers it. Test names are
+the cases S1 to S4. The cases P1 to P3 are faults of the RTL at the ports of
+both levels, which are fixed in it. The table below gives each fault that
+was shown, its severity, the fix, and the test or run that covers it. Test names are
 testbench runs (``engine`` for the partition's testbench, ``top`` for the
 top's) or records in runs/.
 
@@ -60,9 +61,11 @@ R12  The flop term held only for SLVT,       med.  Budget per threshold voltage,
                                                    registered ready.
 R13  The refill margin ignored the           med.  64-byte requests, and a read latency     engine ``sustained``,
      partition's own stages.                       of 140 cycles at the ports.              ``one_lane``
-S1   At power-up the core could take a       high  The core ignores register requests       top ``rst_both``
-     random job from the unreset register          until it has seen the register block
-     block.                                        reset and released after ``rst_n``.
+S1   At power-up the core could take a       high  The core ignores register requests from  top ``rst_both``,
+     random job from the unreset register          the cycle in which it sees               ``rst_core``
+     block.                                        ``axi_aresetn`` low until it sees it
+                                                   high, and at power-up ``axi_aresetn``
+                                                   is still low when ``rst_n`` ends.
 S2   A second completion overwrote an        high  Each engine has ``JOB_DEPTH`` result     top ``busy``, ``basic``
      unread result.                                entries freed by software, and the
                                                    dispatcher sends no job beyond them.
@@ -72,6 +75,24 @@ S3   A job could reach an engine during its  high  A taken start reserves the en
 S4   Bunched responses overflowed an         high  32 beats in flight per engine and 32     engine ``stalls``
      8-beat staging buffer and held the            beats of staging, so ``rd_rsp_ready``
      channel.                                      never falls.
+P1   A descriptor beat taken in the cycle    high  The descriptor path waits until the      engine ``bist_desc``
+     after a ``bist_start`` pulse waited out       macro wrappers have left the self-test
+     the self-test and was then written to         bus, two cycles after ``bist_busy``
+     the descriptor queue while the macro          falls, so ``desc_ready`` is low until
+     wrappers still took the self-test bus,        three cycles after ``bist_done``.
+     which dropped it.
+P2   A ``bist_start`` pulse in the last      med.  A pulse is judged on ``ctl_busy`` and    engine ``bist_busy_start``
+     cycle of ``ctl_busy`` or ``bist_busy``        ``bist_busy`` as the port shows them in
+     started a self-test, since it was             the cycle of the pulse.
+     judged on the busy outputs of the next
+     cycle.
+P3   After ``rst_n`` alone the core ignored  high  The core masks requests on the           top ``rst_core``
+     every register request until                  registered ``axi_aresetn`` alone from
+     ``axi_aresetn`` was asserted, since it        the first ``clk_reg`` edge after
+     waited to see the register block in           ``rst_n``, and its edge detector
+     reset after the release.                      follows the toggles through the core
+                                                   reset, so a toggle left at 1 does not
+                                                   look new.
 ==== ======================================= ===== ======================================== ===========================
 
 2 Checked and held
