@@ -55,7 +55,14 @@ if {[dict exists $cfg PASSAGE_REACH]} {
 # --------------------------------------------------------------
 #  Global placement and scan
 # --------------------------------------------------------------
-global_placement -density [dict get $cfg PLACE_DENSITY] -skip_io
+# -skip_io turns the timing aim off, and the pins stand from the floorplan
+set placement_options [list -density [dict get $cfg PLACE_DENSITY]]
+if {[dict exists $cfg GPL_TIMING_DRIVEN] && [dict get $cfg GPL_TIMING_DRIVEN]} {
+    lappend placement_options -timing_driven
+} else {
+    lappend placement_options -skip_io
+}
+global_placement {*}$placement_options
 source [file dirname [info script]]/stitch.tcl
 
 # --------------------------------------------------------------
