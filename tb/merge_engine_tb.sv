@@ -308,6 +308,18 @@ module merge_engine_tb;
   longint unsigned bist_start_cycle  = 0;
   longint unsigned bist_done_cycle   = 0;
   int              bist_done_count   = 0;
+  int              bist_rise_count   = 0;
+  int              bist_done_pulses  = 0;
+  bit              stray_busy        = 1'b0;
+  bit              missing_busy      = 1'b0;
+
+  // port values in the cycle of the last start pulse
+  longint unsigned pulse_cycle       = 0;
+  bit              pulse_ctl_busy    = 1'b0;
+  bit              pulse_bist_busy   = 1'b0;
+  bit              pulse_result      = 1'b0;
+  bit              beat_watch        = 1'b0;
+  longint unsigned beat_cycle        = 0;
 
   initial begin
     for (int lane = 0; lane < FAN_IN; lane++) lane_taken[lane] = 0;
@@ -451,8 +463,29 @@ module merge_engine_tb;
         fail("bist", "bist_pass or bist_fail_macro changed before the next start");
         bist_result_held = 1'b0;
       end
-      if (bist_busy && !bist_running && cycle > bist_done_cycle + 1) fail("bist", "bist_busy high with no self-test running");
-      if (!bist_busy && bist_running && cycle >= bist_start_cycle + 4) fail("bist", "bist_busy low while the self-test runs");
+      if (bist_busy && !bist_busy_before) bist_rise_count++;
+      if (bist_done && !bist_done_before) bist_done_pulses++;
+      if (bist_start) begin
+        pulse_cycle     = cycle;
+        pulse_ctl_busy  = ctl_busy;
+        pulse_bist_busy = bist_busy;
+        pulse_result    = ctl_done_valid && ctl_done_ready;
+      end
+      if (beat_watch && desc_valid && desc_ready) begin
+        beat_watch = 1'b0;
+        beat_cycle = cycle;
+      end
+      // once for each stray self-test, so that later checks still report
+      if (bist_busy && !bist_running && cycle > bist_done_cycle + 1 && !stray_busy) begin
+        fail("bist", "bist_busy high with no self-test running");
+        stray_busy = 1'b1;
+      end
+      if (!bist_busy) stray_busy = 1'b0;
+      if (!bist_busy && bist_running && cycle >= bist_start_cycle + 4 && !missing_busy) begin
+        fail("bist", "bist_busy low while the self-test runs");
+        missing_busy = 1'b1;
+      end
+      if (bist_busy || !bist_running) missing_busy = 1'b0;
       bist_done_before = bist_done;
       bist_busy_before = bist_busy;
     end
@@ -527,6 +560,87 @@ module merge_engine_tb;
 
   task automatic wait_bist_done();
     while (bist_running) @(negedge clk);
+  endtask
+
+  function automatic void expect_idle(string when);
+    if (ctl_busy || bist_busy || !desc_ready)
+      fail("bench", $sformatf("%s: ctl_busy %0d bist_busy %0d desc_ready %0d, expected an idle partition", when, ctl_busy, bist_busy, desc_ready));
+  endfunction
+
+  // Job 0's first run descriptor is taken offset cycles after the start
+  // pulse, 0 or 1, and its later beats wait through the self-test.
+  task automatic bist_with_beat(int offset);
+    int rises   = bist_rise_count;
+    int tests   = bist_done_pulses;
+    int results = results_taken;
+
+    expect_idle($sformatf("self-test start with a beat %0d cycles after it", offset));
+    beat_watch = 1'b1;
+    queue_job(0);
+    if (offset == 0) @(negedge clk);
+    pulse_bist_start(1'b1, 1'b1, 4'd15);
+    while (bist_running && cycle < pulse_cycle + 8 * MARCH_CYCLES) @(negedge clk);
+    if (bist_running) fail("bist", $sformatf("no bist_done %0d cycles after the start", 8 * MARCH_CYCLES));
+    else $display("self-test with the first beat %0d cycles after its start done in %0d cycles", offset, bist_done_cycle - bist_start_cycle);
+    bist_running = 1'b0;
+    wait_results(results + 1);
+
+    if (beat_cycle != pulse_cycle + longint'(offset))
+      fail("bench", $sformatf("first beat taken %0d cycles after the start pulse, meant %0d", beat_cycle - pulse_cycle, offset));
+    if (bist_rise_count - rises != 1 || bist_done_pulses - tests != 1)
+      fail("bist", $sformatf("start with a beat %0d cycles after it: %0d self-tests started, %0d finished, expected one",
+                             offset, bist_rise_count - rises, bist_done_pulses - tests));
+    repeat (10) @(negedge clk);
+  endtask
+
+  // Starts while the partition is busy are ignored, judged on the port
+  // values in the cycle of the pulse: a self-test in its last cycle, and a
+  // job whose result is taken in that cycle.
+  task automatic bist_busy_starts();
+    longint unsigned length;
+    int              rises;
+    int              tests;
+    int              results;
+
+    expect_idle("self-test start before bist_done");
+    pulse_bist_start(1'b1, 1'b1, 4'd15);
+    wait_bist_done();
+    length = bist_done_cycle - bist_start_cycle;
+    repeat (10) @(negedge clk);
+
+    // start in the cycle before bist_done
+    rises = bist_rise_count;
+    tests = bist_done_pulses;
+    pulse_bist_start(1'b1, 1'b1, 4'd15);
+    while (cycle + 1 < bist_start_cycle + length) @(negedge clk);
+    pulse_bist_start(1'b0, 1'b1, 4'd15);
+    wait_bist_done();
+    if (bist_done_cycle != pulse_cycle + 1 || !pulse_bist_busy)
+      fail("bench", $sformatf("start pulse %0d cycles before bist_done with bist_busy %0d, meant 1 cycle with bist_busy high",
+                              bist_done_cycle - pulse_cycle, pulse_bist_busy));
+    repeat (int'(length) + 20) @(negedge clk);
+    if (bist_rise_count - rises != 1 || bist_done_pulses - tests != 1)
+      fail("bist", $sformatf("start in the cycle before bist_done: %0d self-tests started, %0d finished, expected one",
+                             bist_rise_count - rises, bist_done_pulses - tests));
+
+    // start in the cycle in which the result is taken
+    rises     = bist_rise_count;
+    tests     = bist_done_pulses;
+    results   = results_taken;
+    done_hold = 1'b1;
+    queue_job(0);
+    while (!ctl_done_valid) @(negedge clk);
+    repeat (4) @(negedge clk);
+    done_hold = 1'b0;
+    @(negedge clk);
+    pulse_bist_start(1'b0, 1'b1, 4'd15);
+    if (!pulse_result || !pulse_ctl_busy)
+      fail("bench", $sformatf("start pulse with result taken %0d and ctl_busy %0d, meant both high", pulse_result, pulse_ctl_busy));
+    wait_results(results + 1);
+    repeat (int'(length) + 20) @(negedge clk);
+    if (bist_rise_count != rises || bist_done_pulses != tests)
+      fail("bist", $sformatf("start in the cycle of the result transfer: %0d self-tests started, %0d finished, expected none",
+                             bist_rise_count - rises, bist_done_pulses - tests));
   endtask
 
   function automatic void end_pass(string name);
@@ -636,6 +750,12 @@ module merge_engine_tb;
         beat_shuffle = 1'b1;
         feed_shuffle = 1'b1;
       end
+      "bist_desc", "bist_busy_start": begin
+        case_name    = "random1";
+        latency_min  = 20;
+        latency_max  = 140;
+        beat_shuffle = 1'b1;
+      end
       "bist_fault": begin
         case_name = "";
       end
@@ -673,7 +793,7 @@ module merge_engine_tb;
     end
 
     // power-up reset of 20 cycles, with the first jobs queued
-    if (test_name != "bist" && test_name != "bist_fault") queue_case();
+    if (test_name != "bist" && test_name != "bist_fault" && test_name != "bist_desc" && test_name != "bist_busy_start") queue_case();
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
 
@@ -759,6 +879,14 @@ module merge_engine_tb;
         if (ctl_busy) pulse_bist_start(1'b0, 1'b1, 4'd15);
         wait_results(2 * jobs.size());
         if (bist_done_count != 2) fail("bist", $sformatf("%0d self-tests finished, expected 2", bist_done_count));
+
+        // The bist_desc and bist_busy_start passes run here as well, to keep
+        // the run list within the twelve runs that the sign-off command takes.
+        feed_shuffle = 1'b0;
+        repeat (10) @(negedge clk);
+        bist_with_beat(1);
+        bist_with_beat(0);
+        bist_busy_starts();
       end
 
       "one_lane": begin
@@ -833,6 +961,17 @@ module merge_engine_tb;
         wait_results(jobs.size());
         end_pass("lane_sequence");
         fill_lanes.delete();
+      end
+
+      "bist_desc": begin
+        repeat (10) @(negedge clk);
+        bist_with_beat(1);
+        bist_with_beat(0);
+      end
+
+      "bist_busy_start": begin
+        repeat (10) @(negedge clk);
+        bist_busy_starts();
       end
 
       "bist_fault": begin
