@@ -1991,6 +1991,9 @@ module merge_top_tb;
     bit          read_done;
     int          index;
     int          offset;
+    longint      release_edge;
+    int          job_engine;
+    int          bist_engine;
 
     load_case("top_basic");
     power_up();
@@ -2012,13 +2015,42 @@ module merge_top_tb;
     bist_start(0);
     enable = 32'($urandom) & IRQ_MASK;
     reg_write(REG_IRQ_ENABLE, enable);
+    wait_core($urandom_range(200, 20));
+    if (reads_since_reset == 0)
+      report("bench: no read traffic before the core reset");
+    reset_core_only(16);
+    release_edge = master.edges;
+
+    // Requests after rst_n alone are taken from the release: a job with
+    // every register written, a self-test, its flag cleared and a pop.
+    job_engine   = $urandom_range(ENGINES - 1, 0);
+    bist_engine  = (job_engine + $urandom_range(ENGINES - 1, 1)) % ENGINES;
+    index        = new_instance($urandom_range(job_count - 1, 0), 1'b1);
+    shadow_known = 1'b0;
+    fork
+      submit(index, job_engine);
+      begin
+        wait (axi_awvalid === 1'b1 || axi_wvalid === 1'b1);
+        if (master.edges != release_edge + 1)
+          report($sformatf("bench: first write offered %0d clk_reg edges after the core reset, meant 1", master.edges - release_edge));
+      end
+    join
+    bist_start(bist_engine);
+    bist_finish(bist_engine);
+    drain(1'b0, 20000);
+    expect_core_idle("after requests made from the core reset's release");
+    reg_expect(REG_IRQ_ENABLE, enable, "IRQ_ENABLE after the core reset");
+
+    // jobs running again, and a read that waits for its data across the reset
+    for (int engine = 0; engine < ENGINES; engine += 2) begin
+      index = new_instance($urandom_range(job_count - 1, 0), 1'b1);
+      submit(index, engine);
+    end
     held_tag = 32'($urandom) & 32'h7F;
     reg_write(REG_JOB_TAG, held_tag);
     wait_core($urandom_range(200, 20));
     if (reads_since_reset == 0)
-      report("bench: no read traffic before the core reset");
-
-    // a read waits for its data across the reset
+      report("bench: no read traffic before the second core reset");
     master.hold_cycles = 24;
     offset = $urandom_range(20, 1);
     fork
@@ -2035,21 +2067,28 @@ module merge_top_tb;
       report($sformatf("read across the core reset returned %h (done %b), expected %h", read_data, read_done, held_tag));
 
     // core state cleared, register block kept
-    expect_core_idle("after the core reset");
-    reg_expect(REG_IRQ_ENABLE, enable, "IRQ_ENABLE after the core reset");
+    expect_core_idle("after the second core reset");
+    reg_expect(REG_IRQ_ENABLE, enable, "IRQ_ENABLE after the second core reset");
     for (int reg_index = 0; reg_index < JOB_REGS; reg_index++)
-      reg_expect(job_reg_addr(reg_index), shadow_job[reg_index], "job register after the core reset");
+      reg_expect(job_reg_addr(reg_index), shadow_job[reg_index], "job register after the second core reset");
+    index = new_instance($urandom_range(job_count - 1, 0), 1'b1);
+    submit(index, ANY_ENGINE);
+    drain(1'b0, 20000);
 
-    // requests are ignored until the register block has been reset
-    index = new_instance(0, 1'b1);
-    load_job_registers(index);
-    reg_write(REG_JOB_SUBMIT, 32'd1);
-    reg_write(result_reg(4, RES_BIST), 32'h1);
-    wait_core(200);
-    if (reads_since_reset != 0)
-      report("a submission before the register block reset started a job");
-    expect_core_idle("after requests made before the register block reset");
-    inst_lost[index] = 1'b1;
+    // A submission whose response ends just before the core reset is
+    // core state that the reset clears, so its job never starts.
+    for (int gap = 0; gap <= 2; gap++) begin
+      index = new_instance($urandom_range(job_count - 1, 0), 1'b1);
+      load_job_registers(index);
+      reg_write(REG_JOB_SUBMIT, 32'(ANY_ENGINE));
+      wait_reg(gap);
+      reset_core_only(16);
+      inst_lost[index] = 1'b1;
+      wait_core(200);
+      if (reads_since_reset != 0)
+        report($sformatf("a submission %0d clk_reg cycles before the core reset started a job after it", gap));
+      expect_core_idle($sformatf("after a submission %0d clk_reg cycles before the core reset", gap));
+    end
 
     // register block reset, then a job from its first cycle
     reset_registers();
