@@ -221,14 +221,16 @@ corner_views = \
 # Port slack of the final layout at every mode and corner, one session each,
 # side by side, on the sign-off run's parasitics. $(1) level, $(2) SDC of the
 # shell variables mode and corner, $(3) output folder, $(4) the name of what
-# the session writes (project or handoff).
+# the session writes (signoff or handoff), $(5) the SDC's time unit (ps if
+# empty).
 port_sessions = \
 	pids=""; \
 	for mode in func shift; do \
 	  for corner in slow fast typical; do \
 	    $(call corner_select,$(1)); \
 	    out=$(3)/$${mode}_$$corner.$(4); \
-	    LEVEL=$(1) MODE=$$mode CORNER=$$corner SDC=$(2) SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$signoff_corner.spef \
+	    LEVEL=$(1) MODE=$$mode CORNER=$$corner SDC=$(2) SDC_TIME_UNIT=$(or $(5),ps) \
+	    SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$signoff_corner.spef \
 	    SLACK_OUT=$$out BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PORT_THREADS) \
 	    LEVEL_CONFIG=flow/$(1).cfg MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	    SLOW_LIBS="$$libs" MACRO_SLOW_LIBS="$$macro_libs" \

@@ -76,20 +76,17 @@ with the clocks set propagated, so they need no procedure. At the slow
 corner, for example, the top's core-clock ports count from
 ``u_core_status.done_data_stage[39]`` in release 1.0. ``make handoff-sdc``
 times the ports of the final layout of each level in every mode and
-corner, once with the project's SDC and once with the hand-off SDC, on
-the sign-off run's parasitics, and fails when a path's slack differs by
-more than 1 ps. The procedure's choice outside the command can fall on
-another register whose clock arrives within 1 ps of the sign-off run's
-choice, and the check lists each such pair. It times with on-chip
-variation but without the removal of common clock path pessimism: that
-removal credits a port path with the clock path that its flop shares with
-the reference register, so two registers of the same arrival on different
-leaf buffers give different slack. On the top of R022 the two choices were
-0.67 ps apart in arrival, and the one outside the command shared a leaf
-buffer with the flop of ``ch0_wr_req_data[99]``, which gave that port
-12.4 ps more credit. The hand-off SDC carries the sign-off run's choice,
-so a tool that removes that pessimism reads from it the sign-off run's
-port slack.
+corner, once with the constraints that the sign-off run timed (its
+effective SDC, written in ns) and once with the hand-off SDC, on the
+sign-off run's parasitics. It fails when a path's slack differs by more
+than 0.1 ps, which covers the printed slack and the written delays, or when
+a clock's reference register differs. It times with on-chip variation but
+without the removal of common clock path pessimism, which would credit
+both sessions' paths alike. The references that the procedure chooses in
+the router's own sessions can differ from the sign-off run's choice by a
+register of nearly the same arrival, so tools that time the project's SDCs
+outside the command can read port slack up to about 1 ps apart from the
+hand-off SDCs.
 
 3 Outline and pins
 ==================

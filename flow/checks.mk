@@ -225,22 +225,23 @@ ir-map-fault: $(IR_MAP_DIR)/partition_map.csv $(IR_SPREAD_DIR)/VSS.voltage.csv
 # --------------------------------------------------------------
 #  Hand-off constraints
 # --------------------------------------------------------------
-# The port slack with the hand-off SDCs must equal that with the project's
-# SDCs, session by session, on the final layout of each level with the
-# sign-off run's parasitics.
+# The port slack with the hand-off SDCs must equal that with the constraints
+# that the sign-off run timed (its effective SDC of each mode and corner),
+# session by session, on the final layout of each level with the sign-off
+# run's parasitics.
 HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff_sdc
 handoff_sdc_file   = $$( f=$(1)/$(2).$$mode.sdc; [ -f $$f ] || f=$(1)/$(2).$$mode.$$corner.sdc; echo $$f )
 PORT_RUNS         := func_slow func_fast func_typical shift_slow shift_fast shift_typical
 
 # $(1) levels, $(2) folder of the hand-off SDCs' sessions
 handoff_compare = python3 flow/handoff_sdc.py compare \
-  --project $(foreach level,$(1),$(foreach run,$(PORT_RUNS),$(HANDOFF_CHECK_DIR)/$(level)/$(run).project)) \
+  --signoff $(foreach level,$(1),$(foreach run,$(PORT_RUNS),$(HANDOFF_CHECK_DIR)/$(level)/$(run).signoff)) \
   --handoff $(foreach level,$(1),$(foreach run,$(PORT_RUNS),$(2)/$(level)/$(run).handoff))
 
 handoff-sdc: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
 	rm -rf $(HANDOFF_CHECK_DIR)
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF_CHECK_DIR)/$(level) && \
-	  $(call port_sessions,$(level),constraints/$(level).$$mode.sdc,$(HANDOFF_CHECK_DIR)/$(level),project) && \
+	  $(call port_sessions,$(level),$(SIGNOFF_OUT)/$(level)/timing/$$mode/$$signoff_corner/effective.sdc,$(HANDOFF_CHECK_DIR)/$(level),signoff,ns) && \
 	  $(call port_sessions,$(level),$(call handoff_sdc_file,$(HANDOFF)/$(level),$(level)),$(HANDOFF_CHECK_DIR)/$(level),handoff) && ) true
 	$(call handoff_compare,$(LEVELS),$(HANDOFF_CHECK_DIR))
 

@@ -149,21 +149,23 @@ def chosen_registers(slack_file):
 
 
 def command_compare(args):
-    failures, rows, picks = [], [], []
-    for project, handoff in zip(args.project, args.handoff):
-        head_a, slack_a = read_slacks(project)
+    failures, rows = [], []
+    for signoff, handoff in zip(args.signoff, args.handoff):
+        head_a, slack_a = read_slacks(signoff)
         head_b, slack_b = read_slacks(handoff)
         if head_a != head_b:
-            failures.append('%s and %s are of different sessions' % (project, handoff))
+            failures.append('%s and %s are of different sessions' % (signoff, handoff))
             continue
-        pins_a, pins_b = chosen_registers(project), chosen_registers(handoff)
+        pins_a, pins_b = chosen_registers(signoff), chosen_registers(handoff)
         if set(pins_a) != set(pins_b):
-            failures.append('%s %s %s: port delays on clocks %s with the project SDC, %s with the hand-off SDC'
+            failures.append('%s %s %s: port delays on clocks %s in the sign-off run, %s in the hand-off SDC'
                             % (head_a['level'], head_a['mode'], head_a['corner'],
                                ' '.join(sorted(pins_a)), ' '.join(sorted(pins_b))))
         for clock in sorted(set(pins_a) & set(pins_b)):
             if pins_a[clock] != pins_b[clock]:
-                picks.append((head_a['level'], head_a['mode'], head_a['corner'], clock, pins_a[clock], pins_b[clock]))
+                failures.append('%s %s %s: reference of %s %s in the sign-off run, %s in the hand-off SDC'
+                                % (head_a['level'], head_a['mode'], head_a['corner'], clock,
+                                   pins_a[clock], pins_b[clock]))
         keys = set(slack_a) | set(slack_b)
         missing = [key for key in keys if key not in slack_a or key not in slack_b]
         differ = [key for key in keys if key in slack_a and key in slack_b
@@ -174,22 +176,17 @@ def command_compare(args):
             failures.append('%s %s %s: path %s only in one session' % (head_a['level'], head_a['mode'],
                                                                        head_a['corner'], ' '.join(key)))
         for key in sorted(differ)[:5]:
-            failures.append('%s %s %s: %s slack %.1f with the project SDC, %.1f with the hand-off SDC'
+            failures.append('%s %s %s: %s slack %.2f with the sign-off run\'s SDC, %.2f with the hand-off SDC'
                             % (head_a['level'], head_a['mode'], head_a['corner'], ' '.join(key),
                                slack_a[key], slack_b[key]))
-    if len(args.project) != len(args.handoff) or not rows:
-        failures.append('%d project and %d hand-off sessions given' % (len(args.project), len(args.handoff)))
+    if len(args.signoff) != len(args.handoff) or not rows:
+        failures.append('%d sign-off and %d hand-off sessions given' % (len(args.signoff), len(args.handoff)))
 
-    print('handoff-sdc: port path slack with the project SDC against the hand-off SDC, within %.1f ps' % args.tolerance)
+    print('handoff-sdc: port path slack with the sign-off run\'s SDC against the hand-off SDC, within %.2f ps' % args.tolerance)
     print('  %-13s %-6s %-8s %7s %8s %7s %16s' % ('level', 'mode', 'corner', 'paths', 'missing', 'differ',
                                               'largest gap (ps)'))
     for row in rows:
         print('  %-13s %-6s %-8s %7d %8d %7d %16.2f' % row)
-    # The procedure outside the command may choose another register of the
-    # same arrival; the slack comparison above then shows how far apart
-    for level, mode, corner, clock, pin_a, pin_b in picks:
-        print('  reference of %s %s %s %s: %s with the project SDC, %s with the hand-off SDC'
-              % (level, mode, corner, clock, pin_a, pin_b))
     for text in failures:
         print('  miss: ' + text)
     print('handoff-sdc: %s, %d sessions compared' % ('PASS' if not failures else 'FAIL', len(rows)))
@@ -214,16 +211,15 @@ step.add_argument('--sdc', required=True, help='the project SDC')
 step.add_argument('--signoff', required=True, help='output folder of the level\'s sign-off run')
 step.add_argument('--out', required=True)
 step = commands.add_parser('compare', help='compare the port slack of session pairs')
-step.add_argument('--project', nargs='+', required=True)
+step.add_argument('--signoff', nargs='+', required=True, help='sessions on the sign-off run\'s effective SDCs')
 step.add_argument('--handoff', nargs='+', required=True)
-# The command's procedure takes the register nearest the mean clock arrival.
-# Outside the command, the router's timer can pick another register whose
-# arrival lies within a picosecond of it (0.83 ps apart at most on the final
-# build of release 1.0, 0.67 ps on that of R022), so the sign-off run's choice
-# in the hand-off SDC moves port slack by that much. The sessions time
-# without the removal of common clock path pessimism, which would also
-# credit a path with the clock path it shares with the chosen register.
-step.add_argument('--tolerance', type=float, default=1.0, help='ps')
+# Both sessions time the same constraints, the hand-off SDC being the
+# sign-off run's own with its chosen references written out, so only the
+# slack printed to 0.01 ps and the delays written to 0.001 ps may differ.
+# The sessions time without the removal of common clock path pessimism,
+# which would credit a path with the clock path it shares with the chosen
+# reference register.
+step.add_argument('--tolerance', type=float, default=0.1, help='ps')
 step = commands.add_parser('damage', help='drop the reference pins of a hand-off SDC')
 step.add_argument('--sdc', required=True)
 step.add_argument('--out', required=True)

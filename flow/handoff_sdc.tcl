@@ -10,21 +10,19 @@ set mode   $::env(MODE)
 load_stage 6_final
 read_spef $::env(SPEF)
 
-# Timed with on-chip variation, as the sign-off command times, but without
-# the removal of the common clock path's pessimism. The port delays count
-# from a reference register's clock pin, and that removal credits a path
-# with the clock path it shares with that register, so it depends on which
-# register was chosen and not only on its arrival. The procedure that
-# chooses it outside the command measures the arrivals its own way and can
-# take another register of the same arrival than the sign-off run did: on
-# the top of R022 one on the same leaf buffer as the flop of one output
-# port, which gave that port 12.4 ps more credit. Without the removal a
-# port's slack depends on the reference's arrival only, which is what the
-# two SDCs must agree on.
+# Timed with on-chip variation, as the sign-off command times. Both sessions
+# of a pair read the same references, so the removal of common clock path
+# pessimism would credit their paths alike, and it is left off to compare
+# the constraints alone.
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_crpr_enabled 0
 set ::clock_tree_built 1
+
+# The sign-off run writes its constraints in ns, the project's are in ps
+set sdc_time_unit [expr {[info exists ::env(SDC_TIME_UNIT)] ? $::env(SDC_TIME_UNIT) : "ps"}]
+set_cmd_units -time $sdc_time_unit
 read_sdc $::env(SDC)
+set_cmd_units -time ps
 
 # The timer's own copy of the constraints, with every reference resolved,
 # from which the comparison reads the register chosen for each clock
@@ -49,7 +47,7 @@ foreach side {max min} {
         foreach path $paths {
             set start [get_full_name [get_property $path startpoint]]
             set end   [get_full_name [get_property $path endpoint]]
-            puts $slacks [format "slack %s %s %s %s %.4f" $side $kind $start $end [get_property $path slack]]
+            puts $slacks [format "slack %s %s %s %s %.5f" $side $kind $start $end [get_property $path slack]]
             incr count
         }
     }
