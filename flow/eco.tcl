@@ -54,6 +54,14 @@ if {[llength $hold_pins]} {
     set failing 1
 }
 
+# Hold buffers that the repairs before routing left on paths short of
+# setup are taken out where the routed wires give hold to spare
+set recover_below {}
+if {[dict exists $cfg ECO_RECOVER_BELOW]} {
+    set recover_below [dict get $cfg ECO_RECOVER_BELOW]
+    set failing 1
+}
+
 set block [ord::get_db_block]
 set setup_margin [dict get $cfg ECO_SETUP_MARGIN]
 set hold_margin  [dict get $cfg ECO_HOLD_MARGIN]
@@ -95,6 +103,59 @@ if {!$failing} {
     if {$slew_misses > 0} {
         repair_design -slew_margin [dict get $cfg ECO_SLEW_MARGIN]
     }
+
+    # ----------------------------------------------------------
+    #  Hold buffers on paths short of setup
+    # ----------------------------------------------------------
+    # Hold was repaired on estimated wires, and the routed ones leave some
+    # paths with hold to spare and little setup. A buffer comes out only
+    # where its loads keep the hold margin, their setup gains, and its
+    # driver, which takes over the buffer's loads, loses no setup.
+    if {$recover_below ne ""} {
+        set candidates {}
+        foreach inst [get_cells -quiet hold*] {
+            set out [get_pins -of_objects $inst -filter "direction == output"]
+            set slack [get_property $out slack_max]
+            if {$slack < $recover_below} {
+                lappend candidates [list $slack [get_full_name $inst]]
+            }
+        }
+        set removed 0
+        set kept 0
+        foreach entry [lsort -real -index 0 $candidates] {
+            set inst [get_cells [lindex $entry 1]]
+            set out [get_pins -of_objects $inst -filter "direction == output"]
+            set net [get_nets -of_objects $out]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+                continue
+            }
+            set input [get_pins -of_objects $inst -filter "direction == input"]
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set setup_before [get_property $out slack_max]
+            set driver_before [get_property $driver slack_max]
+            if {$setup_before >= $recover_below} {
+                continue
+            }
+            begin_trial
+            remove_buffers $inst
+            set hold_after [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+            set setup_after [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
+            set driver_after [get_property $driver slack_max]
+            if {$hold_after >= $hold_margin && $setup_after > $setup_before && $driver_after >= $driver_before} {
+                end_trial -keep
+                incr removed
+            } else {
+                end_trial -undo
+                incr kept
+            }
+        }
+        puts "eco: [llength $candidates] hold buffers on paths under $recover_below ps of setup, $removed taken out, $kept kept"
+    }
+
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
