@@ -34,37 +34,64 @@ foreach corner $corners {
     }
 }
 
+# The timing repairs run only where a corner misses. On the incremental
+# routes of this stage they pad every end under the hold margin again,
+# over a thousand buffers at the partition.
+set missing $failing
+
 # Where the level asks for it, slew over a limit on the extracted wires
-# also calls for a repair
+# also calls for a repair. The scan enable is held by case analysis in both
+# modes, and the timer skips the slew of a constant net, so the case is
+# lifted while slews are counted and repaired. Sign-off read 305 ps against
+# 293 ps at two partitions' scan_en pins on the layout of R024.
 set slew_misses 0
 if {[dict exists $cfg ECO_SLEW_MARGIN]} {
+    unset_case_analysis [get_ports scan_en]
     set slew_misses [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
     puts "eco: $slew_misses pins over their slew limit"
     if {$slew_misses > 0} {
         set failing 1
     }
 }
 
-# Pins that take a delay buffer whatever the timer reads here
+# Register data pins reached from the named input ports take a delay
+# buffer whatever the timer reads here, since their hold is timed in a mode
+# that this stage does not read
 set hold_pins {}
-if {[dict exists $cfg ECO_HOLD_PINS]} {
-    set hold_pins [dict get $cfg ECO_HOLD_PINS]
-}
-if {[llength $hold_pins]} {
+if {[dict exists $cfg ECO_HOLD_FROM]} {
+    set ends [get_fanout -flat -endpoints_only -from [get_ports -filter "direction == input" [dict get $cfg ECO_HOLD_FROM]]]
+    foreach pin [get_pins -quiet $ends] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend hold_pins $pin
+        }
+    }
+    if {![llength $hold_pins]} {
+        error "eco: no register data pin is reached from ports [dict get $cfg ECO_HOLD_FROM]"
+    }
     set failing 1
 }
 
-# Hold buffers that the repairs before routing left on paths short of
-# setup are taken out where the routed wires give hold to spare
+# Hold buffers that the routed wires leave without need are taken out, on
+# paths under the recovery's setup slack, or everywhere where the level
+# asks for the area
 set recover_below {}
+set recover_all 0
 if {[dict exists $cfg ECO_RECOVER_BELOW]} {
     set recover_below [dict get $cfg ECO_RECOVER_BELOW]
     set failing 1
+}
+if {[dict exists $cfg ECO_RECOVER_AREA]} {
+    set recover_all [dict get $cfg ECO_RECOVER_AREA]
 }
 
 set block [ord::get_db_block]
 set setup_margin [dict get $cfg ECO_SETUP_MARGIN]
 set hold_margin  [dict get $cfg ECO_HOLD_MARGIN]
+set recover_hold $hold_margin
+if {[dict exists $cfg ECO_RECOVER_HOLD_MARGIN]} {
+    set recover_hold [dict get $cfg ECO_RECOVER_HOLD_MARGIN]
+}
 
 # Connections of every net, so that nets whose pins change can be found
 proc net_pins {block} {
@@ -101,22 +128,25 @@ if {!$failing} {
     remove_fillers
     global_route -start_incremental
     if {$slew_misses > 0} {
+        unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin [dict get $cfg ECO_SLEW_MARGIN]
+        set_case_analysis 0 [get_ports scan_en]
     }
 
     # ----------------------------------------------------------
-    #  Hold buffers on paths short of setup
+    #  Hold buffers that the routed wires leave without need
     # ----------------------------------------------------------
-    # Hold was repaired on estimated wires, and the routed ones leave some
-    # paths with hold to spare and little setup. A buffer comes out only
-    # where its loads keep the hold margin, their setup gains, and its
-    # driver, which takes over the buffer's loads, loses no setup.
+    # Hold was repaired on estimated wires, and the routed ones leave many
+    # paths with hold to spare. A buffer comes out where its loads keep the
+    # hold margin, and no path through its loads or its driver, which takes
+    # over the buffer's loads, falls under the recovery's setup slack or
+    # loses setup below it. Paths short of setup come first.
     if {$recover_below ne ""} {
         set candidates {}
         foreach inst [get_cells -quiet hold*] {
             set out [get_pins -of_objects $inst -filter "direction == output"]
             set slack [get_property $out slack_max]
-            if {$slack < $recover_below} {
+            if {$recover_all || $slack < $recover_below} {
                 lappend candidates [list $slack [get_full_name $inst]]
             }
         }
@@ -135,17 +165,14 @@ if {!$failing} {
             if {[llength $driver] != 1} {
                 continue
             }
-            set setup_before [get_property $out slack_max]
-            set driver_before [get_property $driver slack_max]
-            if {$setup_before >= $recover_below} {
-                continue
-            }
+            set setup_floor [expr {min([get_property $out slack_max], $recover_below)}]
+            set driver_floor [expr {min([get_property $driver slack_max], $recover_below)}]
             begin_trial
             remove_buffers $inst
             set hold_after [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
             set setup_after [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
             set driver_after [get_property $driver slack_max]
-            if {$hold_after >= $hold_margin && $setup_after > $setup_before && $driver_after >= $driver_before} {
+            if {$hold_after >= $recover_hold && $setup_after >= $setup_floor && $driver_after >= $driver_floor} {
                 end_trial -keep
                 incr removed
             } else {
@@ -153,26 +180,24 @@ if {!$failing} {
                 incr kept
             }
         }
-        puts "eco: [llength $candidates] hold buffers on paths under $recover_below ps of setup, $removed taken out, $kept kept"
+        puts "eco: [llength $candidates] hold buffers, $removed taken out, $kept kept"
     }
 
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    if {$missing} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
 
     # ----------------------------------------------------------
-    #  Delay buffers on listed pins
+    #  Delay buffers on register data pins behind named ports
     # ----------------------------------------------------------
     set index 0
-    foreach name $hold_pins {
-        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pins] != 1} {
-            error "eco: ECO_HOLD_PINS names $name, which matches [llength $pins] pins"
-        }
-        insert_buffer -buffer_cell [dict get $cfg ECO_HOLD_CELL] -load_pins $pins \
+    foreach pin $hold_pins {
+        insert_buffer -buffer_cell [dict get $cfg ECO_HOLD_CELL] -load_pins $pin \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
         incr index
     }
-    puts "eco: $index delay buffers on listed pins"
+    puts "eco: $index delay buffers on register data pins behind ports"
 
     # ----------------------------------------------------------
     #  Legalize new and resized cells
