@@ -330,11 +330,13 @@ numbers the macros).
 11 Open items
 =============
 
-No row of the sign-off command's pending list stands open. The top's
-clean run of R022 failed on shift-mode hold at FF (-0.8 ps, AXI inputs
-into the register block); the ECO stage now buffers those pins, and the
-command's slack group passes on that build, but the full sign-off has not
-run on it yet. The top's IR check passes with the partitions' pins in
+No row of the sign-off command's pending list stands open. The layout of
+the mended RTL is not signed off yet. Its clean run (R024) failed the top's
+slew at two partitions' ``scan_en`` pins and the partition's utilization,
+and the ECO stage that mends both has had only its timing, slew and
+placement checks run. The top's ECO stage puts a delay buffer before every
+register data pin that the AXI4-Lite inputs reach, because their shift-mode
+hold is not timed by the flow. The top's IR check passes with the partitions' pins in
 segments, but it joins all segments of a partition in one node and so
 draws the current where the top's grid is stiffest, not where the
 partition draws it. The top's drop is judged on the project's stand-in

@@ -49,4 +49,5 @@ R020  both             sign-off     +8.8      0          +1.8     0         0   
 R021  both             IR trials    --        --         --       --        --    --          r021_pin_segments.rst
 R022  both             sign-off     +32.0     0          -0.8     0         0     --          r022_candidate.rst
 R023  both             sign-off     +31.7     0          +10.6    0         0     --          r023_release.rst
+R024  both             sign-off     +41.2     0          +5.5     0         0     --          r024_port_faults.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================
