@@ -288,3 +288,11 @@ from the runs of section 4. No whole run has been made on that build.
   ``ctl_done_ready`` into the pin stage and the busy count.
 - The utilization of 63.9% leaves 13 um2 before the floorplan check's
   bound.
+
+8 Continuous integration
+========================
+
+A trial of ``.ci/run`` with an empty home, on a fresh clone of commit
+3b70f80, passed in 37 minutes (exit status 0), at a low scheduling
+priority beside the clean run's last groups. An earlier trial, of commit
+6028807, passed in 27 minutes.
