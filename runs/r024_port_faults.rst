@@ -279,10 +279,16 @@ check at 63.9% utilization. The record's placement and slack figures were
 renewed on that build with ``--record``. Its wire length and power stand
 from the runs of section 4. No whole run has been made on that build.
 
+Commit 5d81049 moves the recovery loop into the tool's hook, since it uses
+the router's own trial commands, and the layout script keeps to OpenROAD's.
+A rebuild gave the same final DEF at both levels (SHA-256 9e6191b42db2...
+and fcedadc58b16...).
+
 7 Not done
 ==========
 
-- A whole clean run of commit 3b70f80 and the release bars at the top.
+- A whole clean run of commit 5d81049 (the layout of 3b70f80) and the
+  release bars at the top.
 - The partition's setup is 21.1 ps against 28.5 ps in release 1.1. Its
   worst paths are the input port paths of ``desc_valid`` and
   ``ctl_done_ready`` into the pin stage and the busy count.

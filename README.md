@@ -43,7 +43,9 @@ The design is therefore not signed off at 4541ce0. Two checks miss:
   ECO stage, which now always runs, padded about 1,230 more hold buffers
   on its incremental routes.
 
-Commit 3b70f80, after the clean run, changes the ECO stage for both: it
+Commit 3b70f80, after the clean run, changes the ECO stage for both (and
+commit 5d81049 moves its recovery loop into the tool's hook, with the same
+layouts by the SHA-256 of both final DEFs): it
 counts and repairs slews with the scan enable's case lifted, runs the hold
 repair only where a corner misses, and takes out every hold buffer that
 the routed wires leave without need. The top's ECO also buffers every
