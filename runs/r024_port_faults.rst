@@ -301,4 +301,5 @@ and fcedadc58b16...).
 A trial of ``.ci/run`` with an empty home, on a fresh clone of commit
 3b70f80, passed in 37 minutes (exit status 0), at a low scheduling
 priority beside the clean run's last groups. An earlier trial, of commit
-6028807, passed in 27 minutes.
+6028807, passed in 27 minutes, and a last one, of commit 5d81049, in 42
+minutes beside a rebuild of both levels.
