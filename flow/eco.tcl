@@ -84,6 +84,17 @@ if {[dict exists $cfg ECO_RECOVER_BELOW]} {
 if {[dict exists $cfg ECO_RECOVER_AREA]} {
     set recover_all [dict get $cfg ECO_RECOVER_AREA]
 }
+# Setup that a path through a removed buffer's driver may lose, where the
+# buffer's loads gain
+set recover_driver_loss 0
+if {[dict exists $cfg ECO_RECOVER_DRIVER_LOSS]} {
+    set recover_driver_loss [dict get $cfg ECO_RECOVER_DRIVER_LOSS]
+}
+# Cells that a hold buffer left on such a path may take instead of its own
+set recover_swap {}
+if {[dict exists $cfg ECO_RECOVER_CELLS]} {
+    set recover_swap [dict get $cfg ECO_RECOVER_CELLS]
+}
 
 set block [ord::get_db_block]
 set setup_margin [dict get $cfg ECO_SETUP_MARGIN]
@@ -93,14 +104,15 @@ if {[dict exists $cfg ECO_RECOVER_HOLD_MARGIN]} {
     set recover_hold [dict get $cfg ECO_RECOVER_HOLD_MARGIN]
 }
 
-# Connections of every net, so that nets whose pins change can be found
+# Connections of every net, so that nets whose pins change, move or take
+# another cell's shapes can be found
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
         set names {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]
         }
         dict set pins [$net getName] [lsort $names]
     }
@@ -140,8 +152,11 @@ if {!$failing} {
     # paths with hold to spare. A buffer comes out where its loads keep the
     # hold margin, and no path through its loads or its driver, which takes
     # over the buffer's loads, falls under the recovery's setup slack or
-    # loses setup below it. Paths short of setup come first. The tool's own
-    # hook tries each removal and takes it back where it fails.
+    # loses setup below it (a path through the driver may lose the allowed
+    # loss). Paths short of setup come first. A buffer that stays on a path
+    # under that slack then takes the listed cell that gains the most setup
+    # and keeps its loads' hold margin. The tool's own hook tries each
+    # change and takes it back where it fails.
     if {$recover_below ne ""} {
         set recovered 0
         run_hook eco_recover
