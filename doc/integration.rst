@@ -20,9 +20,11 @@ formats and registers are given in the interface specification (Merge
 Engine Cluster: Interface). Supply and IR drop are given in Merge Engine
 Cluster: Power and IR Drop.
 
-The design is not signed off. In the clean run of release 1.1 (R020) the
-partition passes the sign-off command in full, and the top passes every
-check but one, which stands open on the item of section 11.
+These notes describe commit 4d6066c, the candidate of release 1.2. In its
+clean run (R025) the partition passes the sign-off command in full under
+the release bars, and the project's layout checks pass; the top's run had
+not ended when these notes were written. Section 11 lists what stays
+open.
 
 2 Views
 =======
@@ -281,19 +283,19 @@ same number in each engine, ``u_engine0`` first, with a lockup latch
 Every scan flop of the kit drives QN, so a chain inverts once per flop and
 a bit leaves it inverted when its flop count is odd. The table below gives
 the chains from the flow's chain records (``scan_chains.txt``) of the
-build of R015.
+build of R025.
 
 ====== ========== ================ ============ ======== ==============
 Chain  Top flops  Flops in each    Total flops  Lockup   Output
                   partition                     latches  inverted
 ====== ========== ================ ============ ======== ==============
 0      2,189      2,749            18,683       6        yes
-1      2,190      2,749            18,684       6        no
-2      2,190      2,750            18,690       6        no
-3      2,190      2,749            18,684       6        no
-4      2,189      2,749            18,683       6        yes
-5      2,190      2,750            18,690       6        no
-6      2,190      2,749            18,684       6        no
+1      2,190      2,750            18,690       6        no
+2      2,190      2,749            18,684       6        no
+3      2,190      2,750            18,690       6        no
+4      2,189      2,750            18,689       6        yes
+5      2,190      2,749            18,684       6        no
+6      2,190      2,750            18,690       6        no
 7      2,190      2,750            18,690       6        no
 ====== ========== ================ ============ ======== ==============
 
@@ -330,15 +332,12 @@ numbers the macros).
 11 Open items
 =============
 
-No row of the sign-off command's pending list stands open. The layout of
-the mended RTL is not signed off yet. Its clean run (R024) failed the top's
-slew at two partitions' ``scan_en`` pins and the partition's utilization,
-and the ECO stage that mends both has had only its timing, slew and
-placement checks run. The top's ECO stage puts a delay buffer before every
-register data pin that the AXI4-Lite inputs reach, because their shift-mode
-hold is not timed by the flow. The top's IR check passes with the partitions' pins in
-segments, but it joins all segments of a partition in one node and so
-draws the current where the top's grid is stiffest, not where the
-partition draws it. The top's drop is judged on the project's stand-in
-with each partition's current map (Merge Engine Cluster: Power and IR
-Drop, section 8).
+No row of the sign-off command's pending list stands open, and no check
+of either level is waived. The top's ECO stage puts a delay cell before
+every register data pin that the AXI4-Lite inputs reach, because their
+shift-mode hold is not timed by the flow. The top's IR check passes with
+the partitions' pins in segments, but it joins all segments of a partition
+in one node and so draws the current where the top's grid is stiffest,
+not where the partition draws it. The top's drop is judged on the
+project's stand-in with each partition's current map (Merge Engine
+Cluster: Power and IR Drop, section 8).
