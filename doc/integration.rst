@@ -20,10 +20,9 @@ formats and registers are given in the interface specification (Merge
 Engine Cluster: Interface). Supply and IR drop are given in Merge Engine
 Cluster: Power and IR Drop.
 
-These notes describe commit 4d6066c, the candidate of release 1.2. In its
-clean run (R025) the partition passes the sign-off command in full under
-the release bars, and the project's layout checks pass; the top's run had
-not ended when these notes were written. Section 11 lists what stays
+These notes describe release 1.2, commit 4d6066c. In its clean run (R025)
+both levels pass the sign-off command in full under the release bars, and
+the project's own layout and run checks pass. Section 11 lists what stays
 open.
 
 2 Views
@@ -340,4 +339,4 @@ the partitions' pins in segments, but it joins all segments of a partition
 in one node and so draws the current where the top's grid is stiffest,
 not where the partition draws it. The top's drop is judged on the
 project's stand-in with each partition's current map (Merge Engine
-Cluster: Power and IR Drop, section 8).
+Cluster: Power and IR Drop, section 8), which passes in R025.

@@ -50,4 +50,6 @@ R021  both             IR trials    --        --         --       --        --  
 R022  both             sign-off     +32.0     0          -0.8     0         0     --          r022_candidate.rst
 R023  both             sign-off     +31.7     0          +10.6    0         0     --          r023_release.rst
 R024  both             sign-off     +41.2     0          +5.5     0         0     --          r024_port_faults.rst
+R025  merge_engine     sign-off     +33.0     0          +9.2     0         0     15,119      r025_release.rst
+R025  both             sign-off     +30.8     0          +10.1    0         0     --          r025_release.rst
 ===== ================ ============ ========= ========== ======== ========= ===== =========== =========================

@@ -137,8 +137,63 @@ before they close), and skew across the hierarchy of 96.1 ps SS and
 100.1 ps FF against 120 ps (28.7 ps and 14.8 ps in each partition, against
 60 ps).
 
-The top's run had passed every group but ir, levels, goals and record when
-this record was written (04:25); the IR group's solve had ended at 03:36.
+The top passed every group under the release bars, the record group
+among them (15 of 15 figures within 2% of the record):
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: bench_min_engine_keys_per_kcycle=997 synth_cells=56640 die_area_um2=2.229e+05 core_area_um2=47113
+     cell_area_um2=11654 wire_length_um=1.1637e+06 power_mw=846.46 period_ns=0.714 setup_slack_ns=0
+     hold_slack_ns=0.010125 timed_endpoints=75421 exceptions=2 excepted_endpoints=0
+   drop/VDD 0.854 % (at most 1.8), 5.98 mV at clkbuf_6_13__f_clk (11.124, 257.85)
+   drop/VSS 0.80586 % (at most 1.8), 5.64 mV at clkbuf_6_13__f_clk (11.124, 257.58)
+
+Its setup at SS is +30.8 ps over flops, +73.8 ps at partition pins and
++128.9 ps at output ports; the lockup latches read 0.0 ps and borrow at
+most 231.8 ps. Hold is +10.1 ps at FF in both modes. Mutants left the
+survivors 2, 27 and 104, as before. The top's synthesis reads the
+partition's timing views, so its netlist follows them: 56,640 cells
+against 57,178 on the views of d2b5820.
+
+The run ended at 04:49:20 with exit status 0 (243 minutes, beside the
+trials of sections 2 and 6):
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   layout-checks: PASS
+   run-checks: PASS
+
+The checks that read both runs passed: the IR stand-in on each partition's
+current map read 1.134% VDD at the partition pins and 1.233% VSS at the
+partitions' loads, and 0.883% VDD and 0.830% VSS at the top's clock cells
+(limit 1.3%); the partition's clock cells read 0.231% and 0.254% (limit
+0.3%); and the hand-off SDC check passed in all 12 sessions within 0.1 ps.
+
+Against release 1.1 (R020) no timing is lost:
+
+=============================== ============== ==============
+Figure                          release 1.1    release 1.2
+=============================== ============== ==============
+partition setup, SS             +28.5 ps       +33.0 ps
+partition hold, FF              +8.8 ps        +9.2 ps
+top setup over flops, SS        +8.8 ps        +30.8 ps
+top hold                        +1.8 ps        +10.1 ps
+=============================== ============== ==============
+
+The rates are those of R024, since the RTL is the same: 1000 keys per
+1,000 cycles on the partition's sustained workload, 996 with one lane
+winning, and 997 at the top's lowest engine, against 995.
+
+After the run the record's partition figures (size, placement, routing,
+power, slack) and the top's size, placement and slack figures were
+renewed with ``--record`` on the trial build, whose final DEFs equal the
+clean run's (commit 79d2b4e). The top's wire length and power stand from
+the runs of 4541ce0 (1.17025e6 um and 845.589 mW against 1.1637e6 um and
+846.46 mW here), since a top run without the partition's levels check
+counts the top's own power only.
 
 5 Self-test on the final netlists
 =================================

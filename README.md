@@ -13,35 +13,34 @@ macros per partition, 48 in all), chosen after the first synthesis
 
 ## Status
 
-Release 1.1 (commit 5e55d9e, run R020) is the last release. Commit
-4d6066c is the candidate of release 1.2, and one `make signoff
-SIGNOFF_FLAGS=--release` of a fresh clone of it, which applies the release
-bars to both levels' runs, was under way when this README was written
-(run R025, runs/r025_release.rst). In it the partition passed:
+Release 1.2 is commit 4d6066c, supported by the clean run R025
+(runs/r025_release.rst). One `make signoff SIGNOFF_FLAGS=--release` of a
+fresh clone of 4d6066c, which applies the release bars to both levels'
+runs, gave:
 
     SIGNOFF PASS merge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS merge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     layout-checks: PASS
+    run-checks: PASS
 
-and the top's run had passed every group but ir, levels, goals and record,
-which had not ended. The design is therefore not yet signed off at
-4d6066c. A clean run of commit d2b5820 (the layout of 5d81049) passed at
-both levels under the release bars, with the partition's setup at
-+21.1 ps (R025, section 1).
+Both levels, and so the design, are signed off at 4d6066c. The commits
+after it change only README.md, runs/ and doc/ (the integration notes and
+the layout pictures).
 
-Commit 4d6066c has the RTL of commit 6384141, which mends three faults at
-the ports: a descriptor beat taken in the cycle after a `bist_start` pulse
-was lost, a pulse in the last cycle of `bist_busy` or `ctl_busy` started a
+Release 1.2 has the RTL of commit 6384141, which mends three faults at the
+ports: a descriptor beat taken in the cycle after a `bist_start` pulse was
+lost, a pulse in the last cycle of `bist_busy` or `ctl_busy` started a
 self-test, and the top ignored every register request after `rst_n` alone
-until `axi_aresetn` (runs/r024_port_faults.rst, section 1). Against release
-1.1 the partition's setup goes from +28.5 ps to +33.0 ps at SS and its hold
-from +8.8 ps to +9.2 ps at FF; the top's slack group on the same layout
-passed with hold +10.1 ps (release 1.1: +1.8 ps). The rates stand at 1000
-(partition), 996 (one lane winning) and 997 (top, lowest engine, R024)
-keys per 1,000 cycles.
+until `axi_aresetn` (runs/r024_port_faults.rst, section 1). Both levels
+were laid out again from it. Against release 1.1 the partition's setup
+goes from +28.5 ps to +33.0 ps at SS and its hold from +8.8 ps to +9.2 ps
+at FF, and the top's setup over flops from +8.8 ps to +30.8 ps and its
+hold from +1.8 ps to +10.1 ps. The rates stand at 1000 (partition), 996 (one
+lane winning) and 997 (top, lowest engine) keys per 1,000 cycles, against
+995.
 
 The sign-off command is the project's sign-off, and only SIGNOFF PASS
-counts. The figures below marked R025 come from the clean run of 4d6066c,
-those marked R024 from the clean run of 4541ce0.
+counts. The figures below marked R025 come from the clean run of 4d6066c.
 
 ### Targets against measured results
 
@@ -50,24 +49,24 @@ The specification's targets are given in doc/plan.rst.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 714 ps | setup +33.0 ps SS (+102.9 TT, +137.8 FF), hold +9.2 ps FF, both modes (release 1.1: +28.5 ps and +8.8 ps) | R025 |
-| Core clock at SS, top | 714 ps | setup +41.2 ps SS over flops, +94.4 ps at partition pins, +123.0 ps at output ports (+143.9 TT, +195.2 FF); lockup latches 0.0 ps, borrowing at most 245.3 ps; hold +5.5 ps FF (shift mode) (release 1.1: +8.8 ps and +1.8 ps) | R024 |
+| Core clock at SS, top | 714 ps | setup +30.8 ps SS over flops, +73.8 ps at partition pins, +128.9 ps at output ports (+183.6 TT, +205.7 FF); lockup latches 0.0 ps, borrowing at most 231.8 ps; hold +10.1 ps FF, both modes (release 1.1: +8.8 ps and +1.8 ps) | R025 |
 | Timing across the hierarchy | 714 ps, flat | between flops: setup +30.1 ps SS, hold +9.8 ps FF; lockup latches borrow at most 238.1 ps, 106.2 ps before they close | own check, R025 |
 | Uncertainty | 25 ps setup, 8 ps hold | in both levels' SDC | R025 (sdc group) |
 | Rate, partition, 47.5 bits a key | 995 keys per 1,000 cycles | 1000 | testbench `sustained`, R025 |
 | Rate, one lane winning | 995 keys per 1,000 cycles | 996 | testbench `one_lane`, R025 |
-| Rate, top, six engines | 995 keys per 1,000 cycles | 997, lowest engine | testbench, R024 |
+| Rate, top, six engines | 995 keys per 1,000 cycles | 997, lowest engine | testbench, R025 |
 | Partition utilization | 62% | 63.9% routed | own check, R025 |
 | Channels between partitions | at most 12 um | 4.08 to 4.46 um | own check, R025 |
 | SLVT share | at most 28% of cells | 6.6% partition, 5.0% top | own check, R025 |
 | Skew in a partition | 60 ps | 28.7 ps SS, 14.8 ps FF | own check, R025 |
 | Skew across the hierarchy | 120 ps | 96.1 ps SS, 100.1 ps FF | own check, R025 |
 | Static IR drop, partition share | 0.6% per rail | 0.323% VDD, 0.420% VSS | R025 |
-| Static IR drop, top share | 1.8% per rail | command 0.876% VDD, 0.862% VSS; own stand-in with each partition's current map 1.135% VDD, 1.235% VSS, which decides | R024 |
-| IR drop at clock cells, partition | 0.3% | 0.231% VDD, 0.254% VSS | own check, R024 |
-| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.135% VDD, 1.235% VSS; clock cells 0.902% VDD, 0.890% VSS | own stand-in, R024 |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R024 |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels | R024 |
-| Outline | partition at most 26,912 um2, top at most 222,900 um2 | 26,911 um2, 222,896 um2 | R024 (goals) |
+| Static IR drop, top share | 1.8% per rail | command 0.854% VDD, 0.806% VSS; own stand-in with each partition's current map 1.134% VDD, 1.233% VSS, which decides | R025 |
+| IR drop at clock cells, partition | 0.3% | 0.231% VDD, 0.254% VSS | own check, R025 |
+| IR drop at clock cells and partition pins, top | 1.3% | partition pins 1.134% VDD (on VSS every cell, the partitions' loads among them, 1.233%); clock cells 0.883% VDD, 0.830% VSS | own stand-in, R025 |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | routing check passes at both levels | R025 |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels | R025 |
+| Outline | partition at most 26,912 um2, top at most 222,900 um2 | 26,911 um2, 222,896 um2 | R025 (goals) |
 | Partition cells | 47,000 estimate | 87,043 synthesized | R025 |
 | Top cells (own logic) | 32,000 estimate | 56,640 synthesized | R025 |
 
@@ -87,8 +86,8 @@ table (doc/design_review.rst), the reference model and cases, the RTL of
 both levels with the three port faults mended and their tests, both
 testbenches with coverage and mutant checks passing and the read bounds of
 the interface checked in every run, the layout flow from synthesis through
-routing, ECO, GDS and hand-off views at both levels, the partition's
-sign-off with the release bars (R025), the equivalence of each level's routed netlist with its RTL, the
+routing, ECO, GDS and hand-off views at both levels, the sign-off of both
+levels with the release bars (R025), the equivalence of each level's routed netlist with its RTL, the
 scan-shift and four-state reset simulations, the self-test of every engine
 on the final netlists (`make bist-gate`, on the build of release 1.2), the flat
 timing and skew across the hierarchy, the one-lane rate, the plain hand-off
@@ -98,9 +97,8 @@ partition's current where it draws it (R021). RTL freeze is declared at
 commit fc8e158 (doc/plan.rst, section 8), with later changes for failing
 tests (commits 7b18643 and 6384141).
 
-Open: the end of the top's run in the clean run of 4d6066c (R025), and so
-the naming of release 1.2. No row stands in signoff/pending, and no locked
-limit was found to misstate the requirements.
+Open: no item. No row stands in signoff/pending, and no locked limit was
+found to misstate the requirements.
 
 Known weaknesses:
 
@@ -146,12 +144,14 @@ Known weaknesses:
 
 ## Releases and changes
 
-Release 1.1 is commit 5e55d9e, supported by the clean run R020
-(runs/r020_release.rst). Its partition is signed off and its top is open
-on the command's IR row of that time. Release 1.0 was commit 771d9b8 (run
-R019), with the same layout and verdicts as 1.1.
+Release 1.2 is commit 4d6066c, supported by the clean run R025
+(runs/r025_release.rst), with both levels signed off under the release
+bars. Release 1.1 was commit 5e55d9e (run R020), whose partition was
+signed off and whose top stood open on the command's IR row of that time.
+Release 1.0 was commit 771d9b8 (run R019), with the same layout and
+verdicts as 1.1.
 
-Changes since release 1.1, on main (commit 4d6066c):
+Changes in release 1.2 against release 1.1:
 
 - The partition gives each M6 supply strap as pins in segments, one for
   each crossing of the top's M7 straps of its net, in its database, LEF
