@@ -269,13 +269,22 @@ been acknowledged.
 3.5 Results and status
 ----------------------
 
-When a job has written its last unit and received all its acknowledgements,
-the engine presents its result on ``ctl_done_*`` until ``ctl_done_ready``.
-With no earlier result waiting, the result is presented four cycles after
-the job's last acknowledgement is taken. The engine goes on with its next
-job while a result waits, and holds up to three results that have not been
-taken. ``ctl_busy`` rises in the cycle after a job's first beat is taken and
-falls in the cycle after the last result is taken.
+After a job has written its last unit and received all its
+acknowledgements, the engine presents its result on ``ctl_done_*`` until
+``ctl_done_ready``. The result is presented at least four cycles after the
+job's last acknowledgement is taken. With no earlier result waiting, it
+comes four cycles after that acknowledgement, or, when the encoder closes
+the job later, at most 113 cycles after the second beat of the job's last
+unit is taken. The encoder closes a job with the last field of the job's
+last block, and a field of width zero writes no word. When the output ends
+on a 64-byte boundary, up to 127 such fields, one a cycle, can follow the
+job's last word, so the job can close after its last unit has been written
+and acknowledged.
+
+The engine goes on with its next job while a result waits, and holds up to
+three results that have not been taken. ``ctl_busy`` rises in the cycle
+after a job's first beat is taken and falls in the cycle after the last
+result is taken.
 
 3.6 Self-test
 -------------

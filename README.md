@@ -24,8 +24,9 @@ runs, gave:
     run-checks: PASS
 
 Both levels, and so the design, are signed off at 4d6066c. The commits
-after it change only README.md, runs/ and doc/ (the integration notes and
-the layout pictures).
+after it change only README.md, runs/, doc/ (the integration notes, the
+layout pictures, and the interface specification's section 3.5, which
+states the result latency that the RTL keeps).
 
 Release 1.2 has the RTL of commit 6384141, which mends three faults at the
 ports: a descriptor beat taken in the cycle after a `bist_start` pulse was
@@ -136,6 +137,10 @@ Known weaknesses:
   engine's read bounds at the channel ports, which misses requests still
   inside the crossbar. The exact check at each engine's own port runs in
   an own probe (`make bench-checks`, in CI), not in the sign-off bench.
+- The result latency bound in the interface specification, section 3.5
+  (at most 113 cycles after the job's last unit when the encoder closes
+  the job after its last acknowledgement), is derived from the RTL; no
+  bench checks it.
 - The SRAM views are typical-only, so SRAM timing, power and layout are
   estimates.
 - Once, under load, the sign-off command's mutants group stopped with an
