@@ -26,7 +26,9 @@ runs, gave:
 Both levels, and so the design, are signed off at 4d6066c. The commits
 after it change only README.md, runs/, doc/ (the integration notes, the
 layout pictures, and the interface specification's section 3.5, which
-states the result latency that the RTL keeps).
+states the result latency that the RTL keeps) and one comment in the top's
+flow settings (flow/merge_top.cfg, the first bump column), which leaves
+every setting's value as it was.
 
 Release 1.2 has the RTL of commit 6384141, which mends three faults at the
 ports: a descriptor beat taken in the cycle after a `bist_start` pulse was
